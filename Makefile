@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*"
 OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-slice_dir = build/ras_slice/$(REV)
+slice_dir ?= build/ras_slice/$(REV)
 top_dir = build/ras_top/$(REV)
 slice_lefs = $(KIT)/lef/fakeregfile_128x64.lef
 slice_libs = $(KIT)/lib/NLDM/fakeregfile_128x64.lib

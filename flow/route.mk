@@ -3,11 +3,20 @@
 stream_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 stream_gds = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Summary of a routed level: $(1) level directory, $(2) detailed route log
+define route_summary
+	( sed -n 1,4p $(1)/9_final.rpt; grep "clock arrival" $(1)/9_final.rpt; \
+	  grep -A10 "Final congestion report" $(1)/logs/7_groute.log | grep "^Total"; \
+	  grep "Number of violations" $(2) | tail -1; \
+	  grep "Design area" $(1)/logs/9_final.log; \
+	  VT_DB=$(1)/9_final.odb $(OPENROAD) scripts/vt_share.tcl | grep "SLVT share" ) > $@
+endef
+
 # ---------------------------------------------------------------------------
 # Slice
 # ---------------------------------------------------------------------------
 
-.PHONY: slice-cts slice-groute slice-route slice-final slice-gds slice-views slice-final-picture
+.PHONY: slice-cts slice-groute slice-route slice-final slice-gds slice-views slice-final-picture slice-summary
 slice-cts: $(slice_dir)/6_cts.odb
 slice-groute: $(slice_dir)/7_groute.odb
 slice-route: $(slice_dir)/8_route.odb
@@ -15,6 +24,7 @@ slice-final: $(slice_dir)/9_final.odb
 slice-gds: $(slice_dir)/9_final.gds
 slice-views: $(slice_dir)/ras_slice.lef
 slice-final-picture: $(slice_dir)/9_final.png
+slice-summary: $(slice_dir)/9_final.summary
 
 $(slice_dir)/6_1_tree.odb: $(slice_dir)/5_place.odb flow/scripts/cts.tcl
 	$(slice_stage) flow/scripts/cts.tcl 2>&1 | tee $(slice_dir)/logs/6_1_tree.log
@@ -33,7 +43,7 @@ $(slice_dir)/8_route.odb: $(slice_dir)/7_groute.odb flow/scripts/route.tcl
 	test -f $@
 
 $(slice_dir)/9_final.odb: $(slice_dir)/8_route.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
-	$(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
+	ROUTED_DB=$< $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
 	test -f $@
 
 # The layer map is the platform's .lyt, whose LEF paths count from the
@@ -57,17 +67,21 @@ $(slice_dir)/9_final.png: $(slice_dir)/9_final.odb flow/scripts/picture.tcl flow
 	klayout -zz -rd boxes_file=$(slice_dir)/9_final.boxes -rd png_file=$@ -rd width=760 -rd height=980 \
 		-r flow/scripts/picture.py
 
+$(slice_dir)/9_final.summary: $(slice_dir)/9_final.odb
+	$(call route_summary,$(slice_dir),$(slice_dir)/logs/8_route.log)
+
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
 
-.PHONY: top-cts top-groute top-route top-final top-gds top-final-picture
+.PHONY: top-cts top-groute top-route top-final top-gds top-final-picture top-summary
 top-cts: $(top_dir)/6_cts.odb
 top-groute: $(top_dir)/7_groute.odb
 top-route: $(top_dir)/8_route.odb
 top-final: $(top_dir)/9_final.odb
 top-gds: $(top_dir)/9_final.gds
 top-final-picture: $(top_dir)/9_final.png
+top-summary: $(top_dir)/9_final.summary
 
 # The top's registers are balanced to the slice's mean flop arrival, which
 # the slice's final report gives.
@@ -87,8 +101,18 @@ $(top_dir)/8_route.odb: $(top_dir)/7_groute.odb flow/scripts/route.tcl
 	$(top_stage) flow/scripts/route.tcl 2>&1 | tee $(top_dir)/logs/8_route.log
 	test -f $@
 
-$(top_dir)/9_final.odb: $(top_dir)/8_route.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
-	$(top_stage) flow/scripts/finish.tcl 2>&1 | tee $(top_dir)/logs/9_final.log
+# Hold misses left by extraction and the trunk halves' routed mismatch are
+# mended on the routed database.
+$(top_dir)/8_2_eco.odb: $(top_dir)/8_route.odb flow/scripts/eco.tcl
+	$(top_stage) flow/scripts/eco.tcl 2>&1 | tee $(top_dir)/logs/8_2_eco.log
+	test -f $@
+
+$(top_dir)/8_3_trim.odb: $(top_dir)/8_2_eco.odb flow/scripts/trim.tcl
+	$(top_stage) flow/scripts/trim.tcl 2>&1 | tee $(top_dir)/logs/8_3_trim.log
+	test -f $@
+
+$(top_dir)/9_final.odb: $(top_dir)/8_3_trim.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
+	ROUTED_DB=$< $(top_stage) flow/scripts/finish.tcl 2>&1 | tee $(top_dir)/logs/9_final.log
 	test -f $@
 
 # The slices are streamed from their own GDS.
@@ -103,3 +127,6 @@ $(top_dir)/9_final.png: $(top_dir)/9_final.odb flow/scripts/picture.tcl flow/scr
 	PICTURE_DB=$< PICTURE_BOXES=$(top_dir)/9_final.boxes $(OPENROAD) flow/scripts/picture.tcl > $(top_dir)/logs/final_picture.log
 	klayout -zz -rd boxes_file=$(top_dir)/9_final.boxes -rd png_file=$@ -rd width=1400 -rd height=560 \
 		-r flow/scripts/picture.py
+
+$(top_dir)/9_final.summary: $(top_dir)/9_final.odb
+	$(call route_summary,$(top_dir),$(top_dir)/logs/8_2_eco.log)

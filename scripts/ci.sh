@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-step top-function signoff run signoff/ras_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top_function
-step slice-function signoff run signoff/ras_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_slice_function
+step top-function signoff run signoff/ras_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
+step slice-function signoff run signoff/ras_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice_function
 step slice-flow make ci-flow FLOW_THREADS="$threads"
 step slice-early signoff run signoff/ras_slice.toml --early build/ras_slice/r1/5_1_global.odb -j "$threads" --out build/signoff/ci_slice_early
 step top-synth make top-synth FLOW_THREADS="$threads"

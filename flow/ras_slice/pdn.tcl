@@ -18,9 +18,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Banks
-# The M5 straps run on over the banks and drop onto their M4 supply rails.
+# Each bank draws 5 mW through its M4 supply rails. With the core's M5
+# straps at 5.4 um, two of a net crossed a bank, and the static drop at the
+# far end of a rail was 1.505% (r1, limit 1.5%). The banks' own M5 straps
+# stand at 1.8 um, four of a net a bank, and the core's stop at the halo.
 define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -orient {R0 MY} -halo {1.5 0.54 1.5 0.54}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -133,7 +133,7 @@ set trunk_net [clock_net trunk]
 foreach half {west east} pair [list [lrange $slice_x 0 1] [lrange $slice_x 2 3]] {
   set buffer [place_buffer $trunk_master trunk_$half [mean $pair] $spine_y]
   [$buffer findITerm A] connect $trunk_net
-  set half_net [clock_net trunk_$half]
+  set half_net [clock_net trunk_${half}_net]
   [$buffer findITerm Y] connect $half_net
   foreach x $pair {
     set tap [place_buffer $trunk_master trunk_[lsearch $slice_x $x] $x [expr {$slice_y - 3 * $microns}]]

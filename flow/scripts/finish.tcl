@@ -1,6 +1,6 @@
 # Fill, final database, netlist, parasitics and timing
 
-read_db $::env(BUILD_DIR)/8_route.odb
+read_db $::env(ROUTED_DB)
 source flow/scripts/corners.tcl
 source flow/$::env(LEVEL)/settings.tcl
 

@@ -1,0 +1,76 @@
+# Routed ECO: slew and hold at the extracted parasitics
+
+read_db $::env(BUILD_DIR)/8_route.odb
+source flow/scripts/corners.tcl
+source flow/$::env(LEVEL)/settings.tcl
+set ::clock_tree_built 1
+
+# A net named like an instance reads back wrongly from SPEF: the reader
+# takes the net's inner nodes, NAME:N, for pins of the instance NAME, and
+# drops their parasitics (STA-1652). The trunk halves' nets were so named
+# until 6_1_tree of r1. Such a net gets the suffix _net.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "net $name renamed ${name}_net"
+  }
+}
+
+read_sdc constraints/$::env(LEVEL).func.sdc
+source $kit/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/8_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/8_route.spef
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew
+# The scan enable's long nets broke the slew limit at the fast corner by up
+# to 10 ps. repair_design passes over nets under case analysis, so the case
+# is lifted while it runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Hold
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+# Only new and resized cells may move in legalization, so the other cells
+# keep their wires.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+puts "new or resized cells: [llength $changed]"
+
+# Every signal wire is routed again along its guides: a detailed route
+# over the existing wires loaded them as well and stood at 600,000
+# violations in its first pass.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD_DIR)/8_2_eco_drc.rpt -verbose 1
+global_connect
+
+write_db $::env(BUILD_DIR)/8_2_eco.odb

@@ -1,0 +1,89 @@
+# Vt trim of the routed top at its extracted parasitics
+# A Vt swap keeps a cell's footprint and pins, so the wires stay as routed.
+
+read_db $::env(BUILD_DIR)/8_2_eco.odb
+source flow/scripts/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL).func.sdc
+source $kit/setRC.tcl
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/8_2_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/8_2_eco.spef
+}
+
+proc swap_vt {inst vt} {
+  set cell [get_property $inst ref_name]
+  replace_cell $inst [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$vt]
+}
+
+# Slew
+# Drivers of nets that break a slew limit go to SLVT, a round at a time.
+# The misses are at the fast corner, on the scan enable's long nets.
+for {set round 0} {$round < 5} {incr round} {
+  report_check_types -max_slew -violators > $::env(BUILD_DIR)/8_3_trim_slew.rpt
+  set report [open $::env(BUILD_DIR)/8_3_trim_slew.rpt]
+  set drivers {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set net [get_nets -of_objects [get_pins $name]]
+      dict set drivers [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]] 1
+    }
+  }
+  close $report
+  if {![dict size $drivers]} break
+  foreach name [dict keys $drivers] {
+    swap_vt [get_cells $name] SL
+  }
+  puts "slew round $round: [dict size $drivers] drivers to SLVT"
+}
+report_check_types -max_slew -violators > $::env(BUILD_DIR)/8_3_trim_slew.rpt
+puts "slew violators left: [regexp -all -line {\(VIOLATED\)$} [read [set report [open $::env(BUILD_DIR)/8_3_trim_slew.rpt]]]]"
+close $report
+
+# Trunk halves
+# Each routing of the trunk leaves its halves up to 40 ps apart. The late
+# half's buffers go to SLVT and the early half's to RVT, one at a time from
+# the pin side, until the four slice pins lie within 5 ps (nominal, slow
+# corner).
+unset_timing_derate
+proc half_arrival {half} {
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins trunk_$half/Y]] -filter "direction == input"]
+  set times [lmap pin $pins { get_property [get_pins [get_full_name [get_cells -of_objects $pin]]/Y] arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set order {}
+foreach half {west east} taps {{0 1} {2 3}} {
+  set chain [get_cells -quiet trunk_${half}_delay*]
+  dict set order $half [concat $chain [get_cells trunk_$half] [get_cells [lmap tap $taps { set tap trunk_$tap }]]]
+}
+set swaps 0
+while {abs([half_arrival west] - [half_arrival east]) > 5.0} {
+  if {[half_arrival west] > [half_arrival east]} {
+    lassign {west east} late early
+  } else {
+    lassign {east west} late early
+  }
+  set moved 0
+  foreach inst [dict get $order $late] {
+    if {![string match *_SL [get_property $inst ref_name]]} {
+      swap_vt $inst SL
+      set moved 1
+      break
+    }
+  }
+  if {!$moved} {
+    foreach inst [dict get $order $early] {
+      if {[string match *_L [get_property $inst ref_name]]} {
+        swap_vt $inst R
+        set moved 1
+        break
+      }
+    }
+  }
+  if {!$moved} break
+  incr swaps
+}
+puts [format "trunk halves after %d swaps: west %.1f ps, east %.1f ps" $swaps [half_arrival west] [half_arrival east]]
+
+write_db $::env(BUILD_DIR)/8_3_trim.odb
