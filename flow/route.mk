@@ -26,29 +26,37 @@ slice-views: $(slice_dir)/ras_slice.lef
 slice-final-picture: $(slice_dir)/9_final.png
 slice-summary: $(slice_dir)/9_final.summary
 
-$(slice_dir)/6_1_tree.odb: $(slice_dir)/5_place.odb flow/scripts/cts.tcl
+slice_outputs += 6_1_tree.odb 6_cts.odb 7_groute.odb 8_route.odb 9_final.odb 9_final.gds ras_slice.lef 9_final.png 9_final.summary
+
+$(slice_dir)/6_1_tree.odb.inputs: $(slice_dir)/5_place.odb flow/scripts/cts.tcl
+$(slice_dir)/6_1_tree.odb: $(slice_dir)/6_1_tree.odb.inputs
 	$(slice_stage) flow/scripts/cts.tcl 2>&1 | tee $(slice_dir)/logs/6_1_tree.log
 	test -f $@
 
-$(slice_dir)/6_cts.odb: $(slice_dir)/6_1_tree.odb flow/scripts/cts_repair.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl
+$(slice_dir)/6_cts.odb.inputs: $(slice_dir)/6_1_tree.odb flow/scripts/cts_repair.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl
+$(slice_dir)/6_cts.odb: $(slice_dir)/6_cts.odb.inputs
 	$(slice_stage) flow/scripts/cts_repair.tcl 2>&1 | tee $(slice_dir)/logs/6_cts.log
 	test -f $@
 
-$(slice_dir)/7_groute.odb: $(slice_dir)/6_cts.odb flow/scripts/groute.tcl flow/scripts/stage_report.tcl
+$(slice_dir)/7_groute.odb.inputs: $(slice_dir)/6_cts.odb flow/scripts/groute.tcl flow/scripts/stage_report.tcl
+$(slice_dir)/7_groute.odb: $(slice_dir)/7_groute.odb.inputs
 	$(slice_stage) flow/scripts/groute.tcl 2>&1 | tee $(slice_dir)/logs/7_groute.log
 	test -f $@
 
-$(slice_dir)/8_route.odb: $(slice_dir)/7_groute.odb flow/scripts/route.tcl
+$(slice_dir)/8_route.odb.inputs: $(slice_dir)/7_groute.odb flow/scripts/route.tcl
+$(slice_dir)/8_route.odb: $(slice_dir)/8_route.odb.inputs
 	$(slice_stage) flow/scripts/route.tcl 2>&1 | tee $(slice_dir)/logs/8_route.log
 	test -f $@
 
-$(slice_dir)/9_final.odb: $(slice_dir)/8_route.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
-	ROUTED_DB=$< $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
+$(slice_dir)/9_final.odb.inputs: $(slice_dir)/8_route.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
+$(slice_dir)/9_final.odb: $(slice_dir)/9_final.odb.inputs
+	ROUTED_DB=$(slice_dir)/8_route.odb $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
 	test -f $@
 
 # The layer map is the platform's .lyt, whose LEF paths count from the
 # DEF's folder. The register files have no layout and stay empty cells.
-$(slice_dir)/9_final.gds: $(slice_dir)/9_final.odb
+$(slice_dir)/9_final.gds.inputs: $(slice_dir)/9_final.odb
+$(slice_dir)/9_final.gds: $(slice_dir)/9_final.gds.inputs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 		--output $(slice_dir)/klayout.lyt --reference-dir $(slice_dir) --lef-files $(stream_lefs) $(slice_lefs)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ras_slice -rd in_def=$(CURDIR)/$(slice_dir)/9_final.def \
@@ -56,18 +64,21 @@ $(slice_dir)/9_final.gds: $(slice_dir)/9_final.odb
 		-rd tech_file=$(slice_dir)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(slice_dir)/logs/9_gds.log
 
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
-$(slice_dir)/ras_slice.lef: $(slice_dir)/9_final.odb flow/scripts/views.tcl
+$(slice_dir)/ras_slice.lef.inputs: $(slice_dir)/9_final.odb flow/scripts/views.tcl
+$(slice_dir)/ras_slice.lef: $(slice_dir)/ras_slice.lef.inputs
 	for corner in SS TT FF; do \
 		LIB_CORNER=$$corner $(slice_stage) flow/scripts/views.tcl 2>&1 | tee $(slice_dir)/logs/views_$$corner.log || exit 1; \
 	done
 	test -f $@
 
-$(slice_dir)/9_final.png: $(slice_dir)/9_final.odb flow/scripts/picture.tcl flow/scripts/picture.py
-	PICTURE_DB=$< PICTURE_BOXES=$(slice_dir)/9_final.boxes $(OPENROAD) flow/scripts/picture.tcl > $(slice_dir)/logs/final_picture.log
+$(slice_dir)/9_final.png.inputs: $(slice_dir)/9_final.odb flow/scripts/picture.tcl flow/scripts/picture.py
+$(slice_dir)/9_final.png: $(slice_dir)/9_final.png.inputs
+	PICTURE_DB=$(slice_dir)/9_final.odb PICTURE_BOXES=$(slice_dir)/9_final.boxes $(OPENROAD) flow/scripts/picture.tcl > $(slice_dir)/logs/final_picture.log
 	klayout -zz -rd boxes_file=$(slice_dir)/9_final.boxes -rd png_file=$@ -rd width=760 -rd height=980 \
 		-r flow/scripts/picture.py
 
-$(slice_dir)/9_final.summary: $(slice_dir)/9_final.odb
+$(slice_dir)/9_final.summary.inputs: $(slice_dir)/9_final.odb
+$(slice_dir)/9_final.summary: $(slice_dir)/9_final.summary.inputs
 	$(call route_summary,$(slice_dir),$(slice_dir)/logs/8_route.log)
 
 # ---------------------------------------------------------------------------
@@ -83,50 +94,62 @@ top-gds: $(top_dir)/9_final.gds
 top-final-picture: $(top_dir)/9_final.png
 top-summary: $(top_dir)/9_final.summary
 
+top_outputs += 6_1_tree.odb 6_cts.odb 7_groute.odb 8_route.odb 8_2_eco.odb 8_3_trim.odb 9_final.odb 9_final.gds 9_final.png 9_final.summary
+
 # The top's registers are balanced to the slice's mean flop arrival, which
 # the slice's final report gives.
-$(top_dir)/6_1_tree.odb: $(top_dir)/5_place.odb $(slice_dir)/9_final.odb flow/scripts/cts_top.tcl
+$(top_dir)/6_1_tree.odb.inputs: $(top_dir)/5_place.odb $(slice_dir)/9_final.odb flow/scripts/cts_top.tcl
+$(top_dir)/6_1_tree.odb: $(top_dir)/6_1_tree.odb.inputs
 	SLICE_REPORT=$(slice_dir)/9_final.rpt $(top_stage) flow/scripts/cts_top.tcl 2>&1 | tee $(top_dir)/logs/6_1_tree.log
 	test -f $@
 
-$(top_dir)/6_cts.odb: $(top_dir)/6_1_tree.odb flow/scripts/cts_repair.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl
+$(top_dir)/6_cts.odb.inputs: $(top_dir)/6_1_tree.odb flow/scripts/cts_repair.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl
+$(top_dir)/6_cts.odb: $(top_dir)/6_cts.odb.inputs
 	$(top_stage) flow/scripts/cts_repair.tcl 2>&1 | tee $(top_dir)/logs/6_cts.log
 	test -f $@
 
-$(top_dir)/7_groute.odb: $(top_dir)/6_cts.odb flow/scripts/groute.tcl flow/scripts/stage_report.tcl
+$(top_dir)/7_groute.odb.inputs: $(top_dir)/6_cts.odb flow/scripts/groute.tcl flow/scripts/stage_report.tcl
+$(top_dir)/7_groute.odb: $(top_dir)/7_groute.odb.inputs
 	$(top_stage) flow/scripts/groute.tcl 2>&1 | tee $(top_dir)/logs/7_groute.log
 	test -f $@
 
-$(top_dir)/8_route.odb: $(top_dir)/7_groute.odb flow/scripts/route.tcl
+$(top_dir)/8_route.odb.inputs: $(top_dir)/7_groute.odb flow/scripts/route.tcl
+$(top_dir)/8_route.odb: $(top_dir)/8_route.odb.inputs
 	$(top_stage) flow/scripts/route.tcl 2>&1 | tee $(top_dir)/logs/8_route.log
 	test -f $@
 
 # Hold misses left by extraction and the trunk halves' routed mismatch are
 # mended on the routed database.
-$(top_dir)/8_2_eco.odb: $(top_dir)/8_route.odb flow/scripts/eco.tcl
+$(top_dir)/8_2_eco.odb.inputs: $(top_dir)/8_route.odb flow/scripts/eco.tcl
+$(top_dir)/8_2_eco.odb: $(top_dir)/8_2_eco.odb.inputs
 	$(top_stage) flow/scripts/eco.tcl 2>&1 | tee $(top_dir)/logs/8_2_eco.log
 	test -f $@
 
-$(top_dir)/8_3_trim.odb: $(top_dir)/8_2_eco.odb flow/scripts/trim.tcl
+$(top_dir)/8_3_trim.odb.inputs: $(top_dir)/8_2_eco.odb flow/scripts/trim.tcl
+$(top_dir)/8_3_trim.odb: $(top_dir)/8_3_trim.odb.inputs
 	$(top_stage) flow/scripts/trim.tcl 2>&1 | tee $(top_dir)/logs/8_3_trim.log
 	test -f $@
 
-$(top_dir)/9_final.odb: $(top_dir)/8_3_trim.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
-	ROUTED_DB=$< $(top_stage) flow/scripts/finish.tcl 2>&1 | tee $(top_dir)/logs/9_final.log
+$(top_dir)/9_final.odb.inputs: $(top_dir)/8_3_trim.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
+$(top_dir)/9_final.odb: $(top_dir)/9_final.odb.inputs
+	ROUTED_DB=$(top_dir)/8_3_trim.odb $(top_stage) flow/scripts/finish.tcl 2>&1 | tee $(top_dir)/logs/9_final.log
 	test -f $@
 
 # The slices are streamed from their own GDS.
-$(top_dir)/9_final.gds: $(top_dir)/9_final.odb $(slice_dir)/9_final.gds
+$(top_dir)/9_final.gds.inputs: $(top_dir)/9_final.odb $(slice_dir)/9_final.gds
+$(top_dir)/9_final.gds: $(top_dir)/9_final.gds.inputs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 		--output $(top_dir)/klayout.lyt --reference-dir $(top_dir) --lef-files $(stream_lefs) $(top_lefs)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ras_top -rd in_def=$(CURDIR)/$(top_dir)/9_final.def \
 		-rd in_files="$(stream_gds) $(CURDIR)/$(slice_dir)/9_final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(top_dir)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(top_dir)/logs/9_gds.log
 
-$(top_dir)/9_final.png: $(top_dir)/9_final.odb flow/scripts/picture.tcl flow/scripts/picture.py
-	PICTURE_DB=$< PICTURE_BOXES=$(top_dir)/9_final.boxes $(OPENROAD) flow/scripts/picture.tcl > $(top_dir)/logs/final_picture.log
+$(top_dir)/9_final.png.inputs: $(top_dir)/9_final.odb flow/scripts/picture.tcl flow/scripts/picture.py
+$(top_dir)/9_final.png: $(top_dir)/9_final.png.inputs
+	PICTURE_DB=$(top_dir)/9_final.odb PICTURE_BOXES=$(top_dir)/9_final.boxes $(OPENROAD) flow/scripts/picture.tcl > $(top_dir)/logs/final_picture.log
 	klayout -zz -rd boxes_file=$(top_dir)/9_final.boxes -rd png_file=$@ -rd width=1400 -rd height=560 \
 		-r flow/scripts/picture.py
 
-$(top_dir)/9_final.summary: $(top_dir)/9_final.odb
+$(top_dir)/9_final.summary.inputs: $(top_dir)/9_final.odb
+$(top_dir)/9_final.summary: $(top_dir)/9_final.summary.inputs
 	$(call route_summary,$(top_dir),$(top_dir)/logs/8_2_eco.log)
