@@ -46,6 +46,41 @@ scan-shift-bad: $(top_dir)/5_place.odb $(slice_dir)/5_place.odb
 		echo "scan shift check passed a broken chain"; exit 1; fi
 	grep "SCAN FAIL chain 0" build/scan_shift/bad.log
 
+# Flat timing of the assembled unit from both levels' final netlists and
+# parasitics, at each corner and mode
+.PHONY: flat-timing flat-timing-bad
+FLAT_TOP_DIR ?= $(top_dir)
+FLAT_SLICE_DIR ?= $(slice_dir)
+FLAT_RUNS = SS_func SS_shift FF_func FF_shift
+FLAT_OUT ?= build/flat
+flat_inputs = $(FLAT_TOP_DIR)/9_final.v $(FLAT_SLICE_DIR)/9_final.v $(FLAT_TOP_DIR)/9_final.spef $(FLAT_SLICE_DIR)/9_final.spef
+STA = sta -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+flat_run = rm -rf $(FLAT_OUT)/$(1); \
+	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_DIR=$(FLAT_OUT)/$(1) TOP_V=$(FLAT_TOP_DIR)/9_final.v TOP_SPEF=$(4) \
+	SLICE_V=$(FLAT_SLICE_DIR)/9_final.v SLICE_SPEF=$(FLAT_SLICE_DIR)/9_final.spef \
+	$(STA) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1).log 2>&1
+flat_result = cat $(FLAT_OUT)/$(1)/summary.txt 2>/dev/null || grep "^FLAT\|^Error" $(FLAT_OUT)/$(1).log
+
+flat-timing: $(flat_inputs)
+	mkdir -p $(FLAT_OUT)
+	failed=""; \
+	for run in $(FLAT_RUNS); do \
+		$(call flat_run,$$run,$${run%_*},$${run#*_},$(FLAT_TOP_DIR)/9_final.spef) || failed="$$failed $$run"; \
+		$(call flat_result,$$run); \
+	done; \
+	test -z "$$failed" || { echo "flat timing failed:$$failed"; exit 1; }
+
+# The check must reject a top whose trunk to u_slice0 has 100 kohm in series
+# at the slice's clock pin, which delays that slice's whole tree.
+flat-timing-bad: $(flat_inputs)
+	mkdir -p $(FLAT_OUT)/bad
+	python3 tests/cases/flat_slow_trunk.py $(FLAT_TOP_DIR)/9_final.spef $(FLAT_OUT)/bad/9_final.spef u_slice0
+	if $(call flat_run,bad/FF_func,FF,func,$(FLAT_OUT)/bad/9_final.spef); then \
+		echo "flat timing passed a late slice clock"; exit 1; fi
+	$(call flat_result,bad/FF_func)
+	grep -q "FLAT FAIL clk skew over 100 ps" $(FLAT_OUT)/bad/FF_func/summary.txt
+
 # Forwarding proof on smtbmc z3, and the planted spacing-3 bug that it must catch
 .PHONY: formal formal-bad
 formal:
