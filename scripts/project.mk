@@ -33,18 +33,25 @@ vt-share-bad: $(slice_dir)/$(VT_STAGE).odb
 		echo "Vt check passed an all-SLVT slice"; exit 1; fi
 	grep "VT FAIL SLVT share over the limit" build/vt_share/bad.log
 
-scan-shift: $(top_dir)/5_place.odb $(slice_dir)/5_place.odb
-	scripts/scan_shift.sh $(top_dir) $(slice_dir) build/scan_shift/good
+# The routed databases (SCAN_STAGE = 9_final) add fill, taps, hold buffers and the clock tree.
+SCAN_STAGE ?= 5_place
+SCAN_TOP_DIR ?= $(top_dir)
+SCAN_SLICE_DIR ?= $(slice_dir)
+scan_out = build/scan_shift/$(SCAN_STAGE)
+
+scan-shift: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_SLICE_DIR)/$(SCAN_STAGE).odb
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_THREADS=$(FLOW_THREADS) scripts/scan_shift.sh $(SCAN_TOP_DIR) $(SCAN_SLICE_DIR) $(scan_out)/good
 
 # The check must reject a slice whose chain 0 skips a flop.
-scan-shift-bad: $(top_dir)/5_place.odb $(slice_dir)/5_place.odb
-	mkdir -p build/scan_shift/bad_slice
-	cp $(slice_dir)/scan_chains.txt build/scan_shift/bad_slice/
-	BAD_SOURCE=$(slice_dir)/5_place.odb BAD_ORDER=$(slice_dir)/scan_order.txt \
-		BAD_DB=build/scan_shift/bad_slice/5_place.odb $(OPENROAD) tests/cases/scan_skipped_flop.tcl > build/scan_shift/bad.log
-	if scripts/scan_shift.sh $(top_dir) build/scan_shift/bad_slice build/scan_shift/bad >> build/scan_shift/bad.log 2>&1; then \
+scan-shift-bad: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_SLICE_DIR)/$(SCAN_STAGE).odb
+	mkdir -p $(scan_out)/bad_slice
+	cp $(SCAN_SLICE_DIR)/scan_chains.txt $(scan_out)/bad_slice/
+	BAD_SOURCE=$(SCAN_SLICE_DIR)/$(SCAN_STAGE).odb BAD_ORDER=$(SCAN_SLICE_DIR)/scan_order.txt \
+		BAD_DB=$(scan_out)/bad_slice/$(SCAN_STAGE).odb $(OPENROAD) tests/cases/scan_skipped_flop.tcl > $(scan_out)/bad.log
+	if SCAN_STAGE=$(SCAN_STAGE) SCAN_THREADS=$(FLOW_THREADS) scripts/scan_shift.sh $(SCAN_TOP_DIR) $(scan_out)/bad_slice \
+		$(scan_out)/bad >> $(scan_out)/bad.log 2>&1; then \
 		echo "scan shift check passed a broken chain"; exit 1; fi
-	grep "SCAN FAIL chain 0" build/scan_shift/bad.log
+	grep "SCAN FAIL chain 0" $(scan_out)/bad.log
 
 # Flat timing of the assembled unit from both levels' final netlists and
 # parasitics, at each corner and mode

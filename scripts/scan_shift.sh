@@ -1,23 +1,34 @@
 #!/usr/bin/env bash
 # Scan shift simulation through every chain of the assembled unit.
-# usage: scripts/scan_shift.sh TOP_DIR SLICE_DIR OUT_DIR
-# Each level's directory holds its scan-stitched 5_place.odb and scan_chains.txt.
+# usage: [SCAN_STAGE=5_place|9_final] scripts/scan_shift.sh TOP_DIR SLICE_DIR OUT_DIR
+# Each level's directory holds its scan-stitched database and scan_chains.txt.
 set -euo pipefail
 
 top_dir=$1
 slice_dir=$2
 out=$3
 threads=${SCAN_THREADS:-4}
+stage=${SCAN_STAGE:-5_place}
 mkdir -p "$out"
 
-# Netlists of both levels, without the tap cells
+# Netlists of both levels, without tap and fill cells
 for level in top slice; do
     dir=${level}_dir
-    database=${!dir}/5_place.odb
+    database=${!dir}/$stage.odb
     test -s "$database" || { echo "SCAN FAIL missing $database"; exit 1; }
     test -s "${!dir}/scan_chains.txt" || { echo "SCAN FAIL missing ${!dir}/scan_chains.txt"; exit 1; }
-    echo "read_db $database; write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $out/$level.v" \
-        | openroad -no_init -exit -threads 1 > "$out/$level.write.log" 2>&1
+    cat > "$out/$level.write.tcl" <<SCRIPT
+read_db $database
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [\$master getName]]} { lappend physical [\$master getName] }
+  }
+}
+write_verilog -remove_cells \$physical $out/$level.v
+SCRIPT
+    rm -f "$out/$level.v"
+    openroad -no_init -exit -threads 1 "$out/$level.write.tcl" > "$out/$level.write.log" 2>&1
     test -s "$out/$level.v" || { echo "SCAN FAIL no netlist from $database"; exit 1; }
 done
 
@@ -59,5 +70,5 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --top-
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN FAIL build"; exit 1; }
 
 "$out/obj/Vras_scan_shift_tb" $lengths > "$out/run.log" 2>&1 || true
-tail -5 "$out/run.log"
+grep "^SCAN" "$out/run.log" || tail -5 "$out/run.log"
 grep -q "^SCAN PASS" "$out/run.log"
