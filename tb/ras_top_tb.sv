@@ -1204,6 +1204,20 @@ module ras_top_tb;
     watchdog_cycles = 40000;
     power_up();
     write_settings(SHAPE_BOX, DEFAULT_SCALE);
+
+    // Short groups into slice 0 ahead of the dense ones. Each group change
+    // folds an end and a start into slice 0's next point token, so a token
+    // that returned fewer than its three credits would leave slice 0 below
+    // the seven that it needs at one point a cycle.
+    for (int group = 0; group < 8; group++) begin
+      gx = random_range(0, 63);
+      gy = random_range(0, 127);
+      push_start(gx, gy);
+      for (int i = 0; i < 4; i++)
+        push_point(quad_point(gx, gy, random_range(0, 7), random_range(0, 15)));
+      push_end();
+    end
+    drain();
     first_ordinal = groups_started;
     for (int group = 0; group < 6; group++) begin
       int spacings [$];
@@ -1259,6 +1273,8 @@ module ras_top_tb;
       $display("  dense: group %0d px_last %0d cycles after the previous one", ordinal,
                px_last_cycle[ordinal] - px_last_cycle[ordinal - 1]);
     $display("FIGURE same_pixel_stalls %0d", stall_cycles);
+    if (stall_cycles != 0)
+      fail($sformatf("dense: pt_ready was low for %0d cycles of pt_valid in the steady window", stall_cycles));
   endtask
 
   // A strict group: settings confirmed before its start, no write until it is accepted
