@@ -66,9 +66,11 @@ proc unannotated_loaded {file} {
       dict set listed $section 0
       continue
     }
-    set name [string trim $line]
-    if {$name eq ""} continue
-    if {$section eq ""} { error "unparsed line in the annotation report: $line" }
+    if {$line eq ""} continue
+
+    # Drivers stand one space in, and a partly annotated driver's missing loads two.
+    if {$section eq "partially unannotated" && [regexp {^  (\S+)$} $line -> name]} continue
+    if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} { error "unparsed line in the annotation report: $line" }
     dict incr listed $section
     if {$section eq "partially unannotated"} {
       lappend loaded $name
