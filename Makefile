@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 slice_dir ?= build/ras_slice/$(REV)
-top_dir = build/ras_top/$(REV)
+top_dir ?= build/ras_top/$(REV)
 slice_lefs = $(KIT)/lef/fakeregfile_128x64.lef
 slice_libs = $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 top_lefs = $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef $(CURDIR)/$(slice_dir)/ras_slice.lef

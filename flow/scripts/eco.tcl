@@ -36,14 +36,15 @@ foreach inst [$block getInsts] {
 # Slew
 # The scan enable's long nets broke the slew limit at the fast corner by up
 # to 10 ps. repair_design passes over nets under case analysis, so the case
-# is lifted while it runs.
+# is lifted while it runs. The nets are routed again below, which took 27
+# scan enable pins 7 ps over once more, so the repair keeps a 20% margin.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 
 # Only new and resized cells may move in legalization, so the other cells
 # keep their wires.
@@ -74,3 +75,8 @@ detailed_route -output_drc $::env(BUILD_DIR)/8_2_eco_drc.rpt -verbose 1
 global_connect
 
 write_db $::env(BUILD_DIR)/8_2_eco.odb
+
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/8_2_eco.spef

@@ -5,9 +5,10 @@ read_db $::env(BUILD_DIR)/8_2_eco.odb
 source flow/scripts/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL).func.sdc
-source $kit/setRC.tcl
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/8_2_eco.spef
+
+# The ECO's own extraction, since an extraction here would drop the
+# router's patches from the database written below. A Vt swap keeps the
+# wires, so those parasitics hold.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/8_2_eco.spef
 }
@@ -85,5 +86,32 @@ while {abs([half_arrival west] - [half_arrival east]) > 5.0} {
   incr swaps
 }
 puts [format "trunk halves after %d swaps: west %.1f ps, east %.1f ps" $swaps [half_arrival west] [half_arrival east]]
+
+# Taps
+# The halves' balance leaves the two taps of a half up to 11 ps apart. The
+# latest slice pin's tap goes to SLVT, or else the earliest's to RVT, until
+# the four pins lie within 5 ps.
+proc pin_arrival {slice} {
+  return [get_property [get_pins $slice/clk] arrival_max_rise]
+}
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set swaps 0
+while 1 {
+  set sorted [lsort -real -index 1 [lmap slice $slices { list $slice [pin_arrival $slice] }]]
+  lassign [lindex $sorted 0] early_slice early
+  lassign [lindex $sorted end] late_slice late
+  if {$late - $early <= 5.0} break
+  set late_tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $late_slice/clk]] -filter "direction == output"]]
+  set early_tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $early_slice/clk]] -filter "direction == output"]]
+  if {![string match *_SL [get_property $late_tap ref_name]]} {
+    swap_vt $late_tap SL
+  } elseif {[string match *_L [get_property $early_tap ref_name]]} {
+    swap_vt $early_tap R
+  } else {
+    break
+  }
+  incr swaps
+}
+puts "slice pins after $swaps tap swaps: [join [lmap slice $slices { format "%s %.1f ps" $slice [pin_arrival $slice] }] {, }]"
 
 write_db $::env(BUILD_DIR)/8_3_trim.odb
