@@ -42,76 +42,36 @@ report_check_types -max_slew -violators > $::env(BUILD_DIR)/8_3_trim_slew.rpt
 puts "slew violators left: [regexp -all -line {\(VIOLATED\)$} [read [set report [open $::env(BUILD_DIR)/8_3_trim_slew.rpt]]]]"
 close $report
 
-# Trunk halves
-# Each routing of the trunk leaves its halves up to 40 ps apart. The late
-# half's buffers go to SLVT and the early half's to RVT, one at a time from
-# the pin side, until the four slice pins lie within 5 ps (nominal, slow
-# corner).
+# Trunk
+# The routed trunk brings the four slice pins up to 12 ps apart (r1),
+# against 10 ps in the plan. Each round tries every other Vt of every trunk
+# buffer below the root, one at a time, and keeps the swap that narrows the
+# spread of the pins' nominal arrivals most, until they lie within 4 ps or
+# no swap helps.
 unset_timing_derate
-proc half_arrival {half} {
-  set pins [get_pins -of_objects [get_nets -of_objects [get_pins trunk_$half/Y]] -filter "direction == input"]
-  set times [lmap pin $pins { get_property [get_pins [get_full_name [get_cells -of_objects $pin]]/Y] arrival_max_rise }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-set order {}
-foreach half {west east} taps {{0 1} {2 3}} {
-  set chain [get_cells -quiet trunk_${half}_delay*]
-  dict set order $half [concat $chain [get_cells trunk_$half] [get_cells [lmap tap $taps { set tap trunk_$tap }]]]
-}
-set swaps 0
-while {abs([half_arrival west] - [half_arrival east]) > 5.0} {
-  if {[half_arrival west] > [half_arrival east]} {
-    lassign {west east} late early
-  } else {
-    lassign {east west} late early
-  }
-  set moved 0
-  foreach inst [dict get $order $late] {
-    if {![string match *_SL [get_property $inst ref_name]]} {
-      swap_vt $inst SL
-      set moved 1
-      break
-    }
-  }
-  if {!$moved} {
-    foreach inst [dict get $order $early] {
-      if {[string match *_L [get_property $inst ref_name]]} {
-        swap_vt $inst R
-        set moved 1
-        break
-      }
-    }
-  }
-  if {!$moved} break
-  incr swaps
-}
-puts [format "trunk halves after %d swaps: west %.1f ps, east %.1f ps" $swaps [half_arrival west] [half_arrival east]]
-
-# Taps
-# The halves' balance leaves the two taps of a half up to 11 ps apart. The
-# latest slice pin's tap goes to SLVT, or else the earliest's to RVT, until
-# the four pins lie within 5 ps.
-proc pin_arrival {slice} {
-  return [get_property [get_pins $slice/clk] arrival_max_rise]
-}
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set swaps 0
-while 1 {
-  set sorted [lsort -real -index 1 [lmap slice $slices { list $slice [pin_arrival $slice] }]]
-  lassign [lindex $sorted 0] early_slice early
-  lassign [lindex $sorted end] late_slice late
-  if {$late - $early <= 5.0} break
-  set late_tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $late_slice/clk]] -filter "direction == output"]]
-  set early_tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $early_slice/clk]] -filter "direction == output"]]
-  if {![string match *_SL [get_property $late_tap ref_name]]} {
-    swap_vt $late_tap SL
-  } elseif {[string match *_L [get_property $early_tap ref_name]]} {
-    swap_vt $early_tap R
-  } else {
-    break
-  }
-  incr swaps
+proc pin_spread {} {
+  set times [lmap slice $::slices { get_property [get_pins $slice/clk] arrival_max_rise }]
+  set times [lsort -real $times]
+  return [expr {[lindex $times end] - [lindex $times 0]}]
 }
-puts "slice pins after $swaps tap swaps: [join [lmap slice $slices { format "%s %.1f ps" $slice [pin_arrival $slice] }] {, }]"
+set trunk [get_cells -quiet {trunk_west trunk_east trunk_west_delay* trunk_east_delay* trunk_0 trunk_1 trunk_2 trunk_3}]
+for {set round 0} {$round < 12 && [pin_spread] > 4.0} {incr round} {
+  set best [list [pin_spread] {} {}]
+  foreach inst $trunk {
+    set cell [get_property $inst ref_name]
+    regexp {_ASAP7_75t_([A-Z]+)$} $cell -> current
+    foreach vt {L R SL} {
+      if {$vt eq $current} continue
+      swap_vt $inst $vt
+      if {[pin_spread] < [lindex $best 0] - 0.2} { set best [list [pin_spread] $inst $vt] }
+      swap_vt $inst $current
+    }
+  }
+  if {[lindex $best 1] eq ""} break
+  swap_vt [lindex $best 1] [lindex $best 2]
+  puts [format "trunk round %d: %s to %s, spread %.1f ps" $round [get_full_name [lindex $best 1]] [lindex $best 2] [pin_spread]]
+}
+puts "slice pins: [join [lmap slice $slices { format "%s %.1f ps" $slice [get_property [get_pins $slice/clk] arrival_max_rise] }] {, }]"
 
 write_db $::env(BUILD_DIR)/8_3_trim.odb

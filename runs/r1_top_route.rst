@@ -1,0 +1,91 @@
+Clock trunk and routing of the r1 top
+=====================================
+
+The top was taken from its placement, which reads the routed slice's views (r1_slice_route.rst), through its clock trunk, post-tree repair at both corners, global and detailed routing, fill and GDS. Clock figures are nominal arrivals at SS, counted from the top's ``clk`` pin. The plan's budgets are: 215 ps or less from the pin to each slice's ``clk`` pin with the four within 10 ps, the top's registers within 20 ps of the slice flops' mean, the top's macros about 30 ps early, and at most 100 ps of skew over the unit.
+
+Trunk and trees
+---------------
+
+The trunk is an H-tree drawn in the script from the slices' pins: a BUFx16f at the pin, a root at the slices' center in the middle of the spine, one buffer midway between each pair of slices (x = 107.9 and 331.8 um, against the plan's 105 um, since the slices came out wider) and one beside each slice's pin. Every branch has the same wire by symmetry. The builder then trees the top's own registers with the slices and queues taken off the net. The queues get a buffer beside each macro's clock pins and a root per pair, fed from the nearest tree net that is early enough, and BUFx2 delay buffers at that root until the pair stands about 30 ps ahead of the flops within 30 um.
+
+The builder's register tree spread the top's 9,736 clk flops over 114 ps (370 to 484 ps): the leaves at the far west end of the 456 um spine came 60 ps after the rest. With ``-distance_between_buffers 60`` the long branches are buffered every 60 um, and the flops came to 381 to 460 ps. Trials at 40 and 90 um and with smaller sink clusters were no better (81 to 116 ps). Clock gate branches more than 15 ps ahead of the flops' mean get a BUFx4 at their gate's clock input, one a pass: three gates took one each.
+
+The top's register tree is delayed to the slices' mean flop arrival, the trunk's arrival at a slice pin plus the slice's own mean from its pin (244.0 ps, from the slice's final report, since its Liberty view gives only the earliest sink, a bank, and the latest). One BUFx4 at the register tree's input brought the top's mean to 5 ps of that target.
+
+Hold
+----
+
+The first tree on this placement needed more hold buffers than the resizer's cap of 20% of the cells (RSZ-0060 after 8,004). Of the endpoints that failed hold at FF, 1,571 were scan inputs fed straight from the flop before them in the chain, mostly hops from the early ``u_setup`` gate branch into the later ungated flops of ``u_broadcast``, ``u_receive`` and ``u_point_queue``, and 108 were ``pt_data`` inputs at the west end, whose input registers stood 60 ps after the mean arrival that the port budgets count from. Balancing the tree as above cut that little, so the cap for hold repair after the tree is now 30%: 8,292 buffers went in, and 246 more at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup worst slack at SS (ps)
+     - hold worst slack at SS / FF (ps)
+     - top flops (ps)
+     - slice pins (ps)
+   * - 7_groute
+     - +5.3
+     - +12.0 / +8.0
+     - 395 to 470, mean 426
+     - 161.3, 165.1, 172.6, 172.6
+   * - 9_final before the ECO
+     - +21.2
+     - -12.6 / -25.3
+     - 336 to 413, mean 380
+     - 124.8, 124.9, 145.4, 145.4
+
+Once extracted, the trunk's east half came 20.6 ps after its west half, although both halves are drawn alike and their buffers stand where the script put them, so the difference is in the routed wires. Hold at FF lost 33 ps between global routing and extraction, at 67 endpoints, of which one fell to -25.3 ps and the rest lie between -5 ps and 0 (TNS -114.7 ps at FF).
+
+Routed ECO
+----------
+
+``flow/scripts/eco.tcl`` mends both on the routed database: it extracts the routed wires, puts BUFx2 delay buffers ahead of the earlier trunk half until the halves' taps lie within 8 ps, repairs hold with a 10 ps margin, legalizes only the new cells, and routes again along the guides. Two delay buffers brought the halves' taps to 154.7 and 158.4 ps (with derates), and hold took 724 buffers at 746 endpoints. A detailed route over the existing wires, with the wires of the changed nets destroyed, loaded the old wires as well and stood at over 600,000 violations in its first pass, with the moved cells locked or not, so every signal wire is now destroyed and routed again.
+
+Net names and the first ECO result
+----------------------------------
+
+The halves' 20.6 ps was an artifact. The half buffers ``trunk_west`` and ``trunk_east`` drove nets of the same names, and OpenSTA's SPEF reader took those nets' inner nodes (``trunk_east:47``) for pins of the instances, dropped their parasitics with STA-1652 (690 warnings at 9_final) and timed the halves on partial wires. The ECO now renames a net that shares an instance's name (``*_net``), and ``cts_top.tcl`` names the half nets so from the start. With whole parasitics the trim's measure of the halves read 161.3 and 165.7 ps after two swaps, but the four slice pins still spread over 11.9 ps (153.2, 157.0, 153.9 and 165.1 ps at 9_final), against the plan's 10 ps, so the trim now also swaps single tap buffers until the pins lie within 5 ps. On the same database that step brought them to 154.0, 163.5, 160.4 and 165.9 ps, a spread of 11.9 ps still, because an SLVT tap is as fast as the step goes; the next run reports its own figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup worst slack at SS / FF (ps)
+     - hold worst slack at SS / FF (ps)
+     - slice pins (ps)
+   * - 9_final, ECO with renamed nets (14:19)
+     - +17.2 / +162.1
+     - +9.5 / +7.7
+     - 153.2, 157.0, 153.9, 165.1
+
+Partial sign-off of that database
+---------------------------------
+
+``signoff run signoff/ras_top.toml --only size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels`` (six threads, 10.5 minutes) passed 13 checks, among them slack in both modes at both corners (worst setup +27.9 ps, worst hold +0.4 ps), clocks, sdc, constrained, exceptions, equiv, placement, macros, grid, parasitics and power (59.1 mW). It failed seven:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 48 unread inputs not listed under [[allow]] what = "unread_input"
+   FAIL  electrical   fail slew/func/FF: 27 pins over; worst u_receive/g_slice[1].u_receive_fifo/
+                      g_entry[6].word[87]$_DFF_P_/SE 0.3271 ns (at most 0.32)
+   FAIL  crossings    fail unlisted/func: 86 crossings with no [[crossing]] entry
+   FAIL  routing      fail rules/Min_Area/M2: 17822 ... Corner_Spacing/M3: 1765 ... (12 rules)
+                      note: no wire has a patch: extract_parasitics drops them, so write the
+                      database and the DEF before it
+   FAIL  rtl          fail registers: 478 of 9161 registers' next states differ from the RTL
+   FAIL  ir           fail drop/VDD: 4.9537 % (at most 1.5), 34.7 mV at u_out_queue/u_ram_hi/u_macro
+                      fail drop/VSS: 4.2139 % (at most 1.5), 29.5 mV at u_out_queue/u_ram_hi/u_macro
+   FAIL  levels       fail ras_slice: no run of its own has judged this GDS
+
+Diagnosis and fixes, each in the next run of the top from its grid:
+
+- structure: the 48 inputs are ``pt_data[125:96]``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]``, which the interface ignores. They are listed under ``[[allow]]`` with that reason.
+- crossings: the settings and counter handshakes between ``pclk`` and ``clk`` had no entry. The five request, acknowledge and ready levels are listed as synchronizers, and the held settings and counter snapshot as qualified data.
+- routing: the trim extracted parasitics in its own session and then wrote its database, and extraction drops the router's patches, which left every minimum-area patch out. The ECO now writes its SPEF after its database, and the trim reads that SPEF.
+- electrical: the ECO's slew repair ran on the wires of the first route, and the wires of its own route took 27 scan enable pins (behind BUFx24 buffers with about 80 loads each) 7 ps over at FF once more. The trim's Vt swaps could not help, as those drivers were SLVT already. A slew repair on the routed database, with only its 81 touched nets rerouted, stood at 985,748 violations in the detailed router's first pass and was dropped. The ECO's repair now keeps a 20% margin, ahead of its full reroute.
+- ir: the drop map showed 5.0% at the output queue's macros (east end), 3.8% at the point queue and 3.7% along the spine's top rows at the west end, whose rails no M5 strap crossed (the straps stopped at the slices' 1 um halo). An ``analyze_power_grid`` estimate of our own on this database, at the same 5 mW a macro, read 4.97% for the grid as built, 1.47% with M8 and M9 at 10.8 um, the spine's M5 reaching the top rows and the queues' own M5 and M7 straps, and 0.89% with M8 at 5.4 um and the queues' own M6 straps as well. The last grid is in ``flow/ras_top/pdn.tcl``.
+- rtl: all 478 registers lie in the pipelines of the resolve and radius dividers, whose unpacked arrays come out of synthesis with flattened names (``weight[0][16]``) that the check could not pair with the RTL's. This is open.
+- levels: the slice's own whole run on its rebuilt GDS was still running.
+
