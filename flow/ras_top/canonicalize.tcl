@@ -11,3 +11,11 @@ foreach line [split [tee -q -s result.string dump $selection] \n] {
 foreach name [dict keys $names] {
   setparam -unset $name $selection
 }
+
+# Register arrays
+# read_slang makes a memory of every unpacked array, and the memory passes then
+# join neighbouring words and number them from zero, so the flip-flop holding
+# weight[2][5] of a pixel divider comes out named weight[1][5]. We map the
+# arrays to flip-flops here, before those passes, so each keeps its RTL name.
+memory_collect
+memory_map
