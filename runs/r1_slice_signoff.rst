@@ -40,3 +40,38 @@ The drop is 0.005 points over the slice's share, at a bank on the north row, whe
      - 100%, 99.4%
    * - mutants caught
      - 93% of 30, 90% of 20 in control logic
+
+Second run: bank straps and SIGNOFF PASS
+----------------------------------------
+
+The slice was rebuilt from its grid with the banks' own M5 straps at 1.8 um (``flow/ras_slice/pdn.tcl``), four of a net across each bank against two before, at eight threads for the grid through routing (six for placement). Placement, clock tree and routing came out within a few picoseconds of run 17 (worst setup slack at SS +30.3 ps at 9_final, against +29.8), and the abstract is unchanged. ``signoff run signoff/ras_slice.toml --record`` at four threads took 44 minutes and ended ``SIGNOFF PASS ras_slice: 27 passed``, with frozen, antenna, rebuilt, levels, goals, faults and record not applicable (the last because this run wrote the first rows of runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+   * - static IR drop (VSS)
+     - 1.505%
+     - 1.19% (8.3 mV)
+   * - setup slack at SS, hold slack at FF (func)
+     - +40.5 ps, +4.2 ps
+     - +30.3 ps, +2.0 ps
+   * - clock arrival at SS, skew, port skew
+     - 240 ps, 21 ps
+     - 239 ps, 24.7 ps, 12.0 ps
+   * - power (workload)
+     - 102 mW
+     - 102.3 mW, of which 88.4 mW in the banks
+   * - coverage (lines, branches)
+     - 100%, 99.4%
+     - 100%, 99.4%
+   * - mutants (all, control)
+     - 93%, 90%
+     - 93.3%, 90.0%
+   * - DRC, LVS, gate simulation
+     - pass, pass, 0 of 24
+     - pass (0 violations), pass, 24 of 24
+
+The hold slack of 2.0 ps at FF is small. Flat timing of the assembled unit reads hold inside a slice again with the top's parasitics and clock, and the plan keeps that margin in the slice.
