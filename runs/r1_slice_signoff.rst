@@ -74,4 +74,4 @@ The slice was rebuilt from its grid with the banks' own M5 straps at 1.8 um (``f
      - pass, pass, 0 of 24
      - pass (0 violations), pass, 24 of 24
 
-The hold slack of 2.0 ps at FF is small. Flat timing of the assembled unit reads hold inside a slice again with the top's parasitics and clock, and the plan keeps that margin in the slice.
+The hold slack of 2.0 ps at FF is small. Flat timing of the assembled unit reads hold inside each slice again, under the top's clock and parasitics, and is the check that decides whether the slice needs more hold margin.
