@@ -38,12 +38,15 @@ foreach inst [$block getInsts] {
 # to 10 ps. repair_design passes over nets under case analysis, so the case
 # is lifted while it runs. The nets are routed again below, which took 27
 # scan enable pins 7 ps over once more, so the repair keeps a 20% margin.
+# It runs inside the incremental global route: nets that it made before
+# -start_incremental got no guides, and the detailed router left five of
+# them without a wire, without a violation (r1).
+global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold
-global_route -start_incremental
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 
 # Only new and resized cells may move in legalization, so the other cells
@@ -72,6 +75,17 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD_DIR)/8_2_eco_drc.rpt -verbose 1
+
+# Every signal net with two pins or more has a wire.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "unrouted signal nets: [llength $unrouted] [lrange $unrouted 0 9]"
+if {[llength $unrouted]} { exit 1 }
 global_connect
 
 write_db $::env(BUILD_DIR)/8_2_eco.odb
