@@ -99,9 +99,10 @@ if {[llength $unannotated]} {
 
 # With its test enable held at 1, an ICG passes no clock edge in OpenSTA, and
 # every register behind it drops out of the analysis. In shift mode we hold
-# the test enables at 0 instead, ahead of the SDC's
-# measurement of the tree,, which times the gates as in functional mode.
+# the test enables at 0 instead, before the SDC measures the tree, which times
+# the gates as in functional mode. Warning 1521 names each overridden pin.
 if {$mode eq "shift"} {
+  suppress_msg 1521
   set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
