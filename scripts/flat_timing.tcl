@@ -107,10 +107,48 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 
+# Port budgets
+# The top's SDC counts its port budgets from the register nearest the mean
+# clock arrival of the session's registers. Flat, the slices' registers would
+# join that mean and move the reference, while the top's sign-off, where the
+# slices are macros, counts from the top's own registers. A copy of the SDC
+# keeps the sign-off's reference: the top register nearest the mean of the
+# top's own registers.
+proc top_mean_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value > 1e6} continue
+    lappend arrivals [list $pin $value]
+  }
+  if {![llength $arrivals]} {
+    puts "FLAT FAIL no top register of $clock has a clock arrival"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap item $arrivals { list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}] }]] 0 0]
+  puts [format "port budgets of %s from %s, %.1f ps against the top's mean of %.1f ps" $clock \
+    [get_full_name $nearest] [get_property $nearest arrival_max_rise] $mean]
+  return [list -clock $clock -reference_pin $nearest]
+}
+set source [open constraints/ras_top.$mode.sdc]
+set text [read $source]
+close $source
+set count [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_mean_reference \1]} text]
+if {$count == 0} {
+  puts "FLAT FAIL constraints/ras_top.$mode.sdc has no at_mean_arrival to replace"
+  exit 1
+}
+set copy [open $out/ras_top.$mode.sdc w]
+puts -nonewline $copy $text
+close $copy
+
 # The SDC measures the tree for its port budgets, and sets the output loads.
 # A load set after read_spef is timed wrongly, so the parasitics are read again.
 set ::clock_tree_built 1
-read_sdc constraints/ras_top.$mode.sdc
+read_sdc $out/ras_top.$mode.sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 
