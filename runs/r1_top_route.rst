@@ -89,3 +89,43 @@ Diagnosis and fixes, each in the next run of the top from its grid:
 - rtl: all 478 registers lie in the pipelines of the resolve and radius dividers, whose unpacked arrays come out of synthesis with flattened names (``weight[0][16]``) that the check could not pair with the RTL's. This is open.
 - levels: the slice's own whole run on its rebuilt GDS was still running.
 
+
+Third run: arrays mapped in synthesis, new grid
+-----------------------------------------------
+
+The top was synthesized again with its register arrays mapped to flip-flops ahead of Yosys's memory passes (``flow/ras_top/canonicalize.tcl``). Before, ``memory_share`` and ``opt_mem_widen`` joined neighbouring words of the dividers' pipeline arrays and ``memory_map`` numbered them from zero, so the flip-flop that holds ``weight[2][5]`` came out named ``weight[1][5]``, and the rtl check paired the wrong registers. On a trial database of the new netlist the rtl check proved 9,919 of 9,919 registers, and the netlist has 36,291 cells against 36,775. The run took the new grid, the trim's search over the trunk buffers and the ECO's SPEF, at eight threads, in 97 minutes from synthesis to the picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup worst slack at SS / FF (ps)
+     - hold worst slack at SS / FF (ps)
+     - slice pins (ps)
+   * - 7_groute
+     - +6.2 / +162.8
+     - +10.1 / +8.0
+     - 170.5, 175.2, 165.8, 161.6
+   * - 9_final
+     - +9.0 / +153.4
+     - +15.5 / +9.4
+     - 148.5, 152.2, 152.4, 149.6
+
+The trim needed one swap (``trunk_west`` to SLVT) to bring the four slice pins within 3.9 ps, and no slew miss was left for it. The router reported no violation, and the final database has 50,879 cells (14.5% SLVT).
+
+The whole sign-off run (``signoff run signoff/ras_top.toml --record``, six threads) passed lock, size, design, structure, equiv, rtl, crossings, grid, placement, macros, electrical, slack, corners, clocks, sdc, constrained, exceptions, power, coverage, bench and gatesim (24 of 24). It failed:
+
+.. code-block:: text
+
+   FAIL  parasitics   fail SS: 5 of 50870 loaded nets have no or partial parasitics (unrouted or open?):
+                      net10734, u_out_queue/net10744, net10745, net10760, net10761
+   FAIL  routing      fail opens: 5 of 50933 signal nets open
+   FAIL  lvs          fail opens: 5 of 50935 nets open
+   FAIL  ir           fail drop/VDD: 3.661 % (at most 1.5), 25.6 mV at u_slice0 (51.966, 107.277)
+                      fail drop/VSS: 3.3254 % (at most 1.5), 23.3 mV at u_slice0 (51.966, 106.893)
+
+The five nets are scan enable nets behind buffers that the ECO's slew repair had added before ``global_route -start_incremental``. They had no guides, and the detailed router left them without a wire and reported no violation. The repair now runs after ``-start_incremental``, and the ECO stops on any signal net with two pins or more and no wire (that test reads 5 on this database and 0 on the slice).
+
+The spine's drop is now at most 0.9%. The slice, which has had a whole run of its own since, comes to the top's IR check with its 102 mW, and the slices' pins are fed only where the core's M7 straps at 10.8 um cross them. Our own ``analyze_power_grid`` estimate with the same powers read 3.66% on this database, 1.63% with the slices' own M7 straps at 5.4 um, 1.30% at 2.7 um and 0.96% with 0.8 um straps at 2.7 um, the last now in ``flow/ras_top/pdn.tcl``.
+
+The first rerun of the ECO alone, in a copy of the build folder, was killed by the kernel's out-of-memory killer at 80% of its first routing pass (17.3 GB resident), while the r2 top's ECO ran beside it. The r2 run was stopped, and the ECO was started again.

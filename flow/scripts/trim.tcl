@@ -74,4 +74,24 @@ for {set round 0} {$round < 12 && [pin_spread] > 4.0} {incr round} {
 }
 puts "slice pins: [join [lmap slice $slices { format "%s %.1f ps" $slice [get_property [get_pins $slice/clk] arrival_max_rise] }] {, }]"
 
+# Grid vias
+# Where a macro grid's M7 strap ends a few nanometres inside an M8 strap,
+# pdngen leaves a via array of that height (via7_8_544_24 at the point
+# queue's top edge), which breaks V7.AUX.1. Such slivers between the upper
+# straps carry nothing worth counting, so they go.
+set slivers 0
+foreach name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {![regexp {^via[678]_[789]} [[$box getBlockVia] getName]]} continue
+      if {min([$box getDX], [$box getDY]) < 100} {
+        odb::dbSBox_destroy $box
+        incr slivers
+      }
+    }
+  }
+}
+puts "sliver grid vias removed: $slivers"
+
 write_db $::env(BUILD_DIR)/8_3_trim.odb
