@@ -113,15 +113,17 @@ if {$mode eq "shift"} {
 # join that mean and move the reference, while the top's sign-off, where the
 # slices are macros, counts from the top's own registers. A copy of the SDC
 # keeps the sign-off's reference: the top register nearest the mean of the
-# top's own registers.
+# top's own registers. Each register counts midway between its early and
+# late arrival, as in the sign-off's measure.
 proc top_mean_reference {clock} {
   set_propagated_clock [get_clocks $clock]
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[string match u_slice* [get_full_name $pin]]} continue
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || $value > 1e6} continue
-    lappend arrivals [list $pin $value]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || $late > 1e6} continue
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
   }
   if {![llength $arrivals]} {
     puts "FLAT FAIL no top register of $clock has a clock arrival"
@@ -129,8 +131,7 @@ proc top_mean_reference {clock} {
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
   set nearest [lindex [lsort -real -index 1 [lmap item $arrivals { list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}] }]] 0 0]
-  puts [format "port budgets of %s from %s, %.1f ps against the top's mean of %.1f ps" $clock \
-    [get_full_name $nearest] [get_property $nearest arrival_max_rise] $mean]
+  puts [format "port budgets of %s from %s, against the top's mean of %.1f ps" $clock [get_full_name $nearest] $mean]
   return [list -clock $clock -reference_pin $nearest]
 }
 set source [open constraints/ras_top.$mode.sdc]
