@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform's RC estimate, ideal clocks, scan flops, clock gates, 5% OCV, 10% on the register files and the uncertainty in. Hold is at SS with ideal clocks, so it says little before the tree. Overflow and DRC count from global and detailed routing, which no run here has reached. Area is the placed cell area without macros, and cells count every instance but taps and macros. The top's figures count its own cells only, and it reads its slices through their views.
+Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform's RC estimate, ideal clocks, scan flops, clock gates, 5% OCV, 10% on the register files and the uncertainty in. Up to run 15, hold is at SS with ideal clocks and says little. From run 16 on, the runs are routed, with propagated clocks and extracted parasitics at both corners, and hold is at FF. Overflow counts from global routing and DRC from the detailed router's last pass; "not read" means the figure was not taken from that run's log. Area is the placed cell area without macros, and cells count every instance but taps and macros. The top's figures count its own cells only, and it reads its slices through their views.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +201,68 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 4,451
      - 31,553
      - r1_slice_route.rst
+   * - 18
+     - ``ras_top`` r1
+     - as run 12
+     - routed, ECO with renamed nets
+     - 0
+     - +17.2
+     - 0
+     - +7.7 at FF
+     - not read
+     - 0
+     - 7,149
+     - 47,700
+     - r1_top_route.rst
+   * - 19
+     - ``ras_slice`` r1
+     - as run 12, bank straps
+     - routed, sign-off PASS
+     - 0
+     - +30.3
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0
+     - 4,451
+     - 31,560
+     - r1_slice_signoff.rst
+   * - 20
+     - ``ras_top`` r1
+     - as run 12, arrays mapped in synthesis
+     - routed, ECO, trim; 5 nets unrouted
+     - 0
+     - +9.0
+     - 0
+     - +9.4 at FF
+     - not read
+     - 0
+     - 7,390
+     - 50,889
+     - r1_top_route.rst
+   * - 21
+     - ``ras_slice`` r2
+     - as run 19
+     - routed, sign-off 26 of 28
+     - 0
+     - +13.7
+     - 0
+     - +4.1 at FF
+     - 0
+     - 0
+     - 4,429
+     - 31,221
+     - r1_top_route.rst
+   * - 22
+     - ``ras_top`` r1
+     - as run 20, ECO repair inside the incremental route
+     - routed, ECO, trim
+     - 0
+     - +4.8
+     - 0
+     - +9.5 at FF
+     - not read
+     - 0
+     - see record
+     - see record
+     - r1_top_route.rst

@@ -2,41 +2,46 @@
 
 Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization GPU, built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). It takes a stream of points, computes each point's screen footprint, and splats it with Gaussian or box coverage into 64x32-pixel groups, 16 samples a cycle. Four placements of one hardened raster slice (`ras_slice`) accumulate one 16x32-pixel tile each, and the shared top (`ras_top`) holds the point queue, setup, broadcast, resolve and output queue along a spine on the south edge. The unit has about 152,000 cells (28,800 in each slice and 36,800 at the top) and 36 SRAM macros, and ships in two outlines (r1, and r2 with 5% less height).
 
-![r1 placement of the top with its four slices](runs/r1_top_place.png)
+![r1 top with its four slices, routed](runs/r1_top_final.png)
 
-**Status: not signed off.** The slice of r1 is routed to GDS, and its whole sign-off run passed every check but four: structure (five unread broadcast bits, listed since with their reason), gate simulation (the top's occupancy assertions fired on the random start; they are removed and gate simulation now passes 24 of 24), static IR drop (1.505% against 1.5%, pending) and the record of its figures. The top of r1 is routed through global routing with timing met, and its detailed routing was running when these figures were taken. Revision r2 is placed at both levels and not routed. The RTL is not frozen yet.
+**Status: not signed off.** The slice of r1 is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The top of r1 is routed to GDS with its four slices and timing met at both corners, and its whole sign-off run is running on the routed database of 18:13. Revision r2 is routed at the slice level and its sign-off passed 26 checks and failed two (see the open items); the r2 top is placed, not routed. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/ras_slice.toml` on the r1 routed database (RTL of commit 478b19a, run of 09:00 on 2026-12-25), top figures from the placement and global route runs in runs/.
+Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 16:42 (runs/r1_top_route.rst, third run) and its final report, and the ECO rerun of 18:13. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (run of 18:23 on the r1 top of 18:13 and the r1 slice).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload` |
-| same-pixel stalls, dense overlap | 0 | 0 | bench `+test=dense` |
-| setup at SS, 0.909 ns | slack at least 0 | slice +40.5 ps routed; top +20.3 ps at global route | sign-off slack; runs/ |
-| hold at FF | slack at least 0 | slice +4.2 ps routed; top +7.7 ps at global route | sign-off slack; runs/ |
-| clock insertion, slice pin to sinks | part of 595 ps | 240 ps at SS, skew 21 ps | sign-off clocks |
-| clock insertion and skew, flat unit | at most 595 ps and 100 ps | not measured (top not routed) | `scripts/flat_timing.tcl`, pending |
-| SLVT share | at most 28% of cells | slice 24.4% routed, top 20.4% placed | `make vt-share` |
-| slice utilization | 50% at the start | 49.6% placed, 48.5% routed | runs/, sign-off placement |
+| same-pixel stalls, dense overlap | 0 | 0 (the run fails on any stall) | bench `+test=dense` |
+| setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +3.3 ps (sign-off, 16:42), +4.8 ps (9_final of 18:13); flat +1.5 ps | sign-off slack; flat timing |
+| hold at FF | slack at least 0 | slice +2.0 ps; top +9.4 ps (sign-off, 16:42), +9.5 ps (18:13); flat +2.0 ps at FF | sign-off slack; flat timing |
+| clock insertion, slice pin to sinks | part of 595 ps | 239 ps at SS, skew 24.7 ps | sign-off clocks |
+| clock to the four slice pins | within 10 ps | 148.6 to 152.7 ps, within 4.1 ps (nominal with derates in 9_final.rpt; the trim's nominal figures 155.6 to 159.8 ps) | trim stage, 9_final.rpt |
+| clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 449.4 ps at SS with the late derate; skew 72.8 ps at SS and 55.0 ps at FF over 28,298 sinks | `make flat-timing` |
+| SLVT share | at most 28% of cells | slice 24.5%, top 14.5% (routed) | `make vt-share` |
+| slice utilization | 50% at the start | 49.6% placed, 52.5% routed | runs/, sign-off placement |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | slice 1.505% (VSS), top not run | sign-off ir, signoff/pending |
-| layers | slice to M6, top to M7, M8 and M9 power | slice routed M2 to M6 | sign-off routing |
-| DRC, LVS | clean | slice clean (stock rules aside) | sign-off drc, lvs |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 93% and 90% | sign-off coverage, mutants |
+| static IR drop | 1.5% slice, 1.5% top | slice 1.19%, top 3.66% at the slices' pins (16:42), fix in the grid, not yet routed | sign-off ir |
+| layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
+| DRC, LVS | clean | slice clean (stock rules aside); top 7 V7 cuts of two sliver vias (16:42), removed by the trim since; LVS clean at 18:13 | sign-off drc, lvs |
+| coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.0%, mutants 93.3% and 85.0% | sign-off coverage, mutants |
+| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists (r1 top of 18:13) | scan_chains.txt, `make scan-shift` |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized | runs/r1_synthesis.rst |
-| cells, top | estimate 17,000 (corrected to 37,000) | 36,775 synthesized | runs/r1_synthesis.rst |
+| cells, top | estimate 17,000 (corrected to 37,000) | 36,291 synthesized | runs/r1_top_route.rst |
 
 ## Open items and known weaknesses
 
-- The top of r1 is not routed yet, so the flat timing of the assembled unit, the flat clock insertion and skew, the top's IR drop and its sign-off run have not been run. r2 is placed but not routed, so `make pins-compare` on the final databases has not run (the r1 and r2 placed pin tables are equal).
-- Static IR drop of the slice is 1.505% against 1.5% (signoff/pending), with a denser M5 grid over the banks as the fix.
-- Mutant 29 of the top's draw (a stuck bit in the point FIFO's count of folded markers) survives. It loses two broadcast credits at each of the first group changes, which the workload's 128-cycle points hide. A dense run started after the credits are used up would show it as same-pixel stalls. The other survivors change no output in functional operation (test mode, clock-gate enables that only save power, reads that feed nothing, and one equivalent counter bit).
+- The top's sign-off has not passed yet. Its third routed run passed 24 checks and failed five: routing, LVS and parasitics on five scan enable nets that the ECO's slew repair had added outside the incremental global route, so they were never routed (fixed in `flow/scripts/eco.tcl`, which now also stops on any unrouted net), DRC on two sliver via arrays between the upper straps (removed by the trim stage), and static IR drop of 3.66% at the slices' supply pins, once each slice's own 102 mW was counted (the slices' own M7 straps in `flow/ras_top/pdn.tcl` bring our estimate to 0.96%). The ECO rerun of 18:13 routed every net, and the top with the new slice straps is being routed.
+- The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top.
+- The slice's hold slack at FF is 2.0 ps alone and +2.0 ps at FF in the flat unit, which leaves little margin.
+- Revision r2: the slice is routed, and its sign-off passed 26 checks and failed two. Electrical: 9 pins of lane 3 are up to 5.7 ps over the 320 ps slew limit at FF, not yet repaired. Record: the sign-off configuration names both revisions `ras_slice`, so r2's die and core areas (5% smaller by design) are compared with r1's recorded row. The r2 top was placed and its routing was stopped to free memory for r1, so `make pins-compare` on the final databases has not run.
+- The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
+- Mutant 22, 27, 90, 91 and 101 of the top and 26, 29, 91 and 104 of the slice survive. They change no output in functional operation that the bench can see (test mode, clock-gate enables that only save power, reads that feed nothing, equivalent counter bits), and both levels stay above the required share.
 - The dense run is bound by its input (1,202 words per 1,200 walker cycles), so a stall of one or two cycles per group would not show on `pt_ready`. The forwarding proof in formal/ covers the no-stall forwarding of every spacing from 1 to 6 directly.
 - Five occupancy assertions were removed from the top's RTL, because gate simulation starts every register at random and the internal reset can read inactive before the pin has acted. The bench still compares every word, so an overflow would show as a wrong pixel.
-- The Makefile rebuilds a stage by file dates, not by the content of its inputs, so a fresh checkout over an old build folder rebuilds everything.
-- The RTL is not frozen, and the top's flow through routing is still being brought up.
+- The stage records of the Makefile list each stage's own scripts, but not every script that those source (`settings.tcl`, `libraries.tcl` and `corners.tcl` for some stages), nor the kit or the tools, so a change there alone reruns nothing.
+- The scan shift simulation follows netlist connections, so it cannot see an unrouted net; routing, LVS and parasitics in sign-off do.
 
 ## Building and testing
 
@@ -44,21 +49,29 @@ The project's sign-off is the installed `signoff` command, which the project nee
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks and mutants at both levels, the slice flow through global placement with the floorplan check, early sign-off of both levels, and the four-state check |
+| `make ci` | the test command: function checks, coverage and mutants at both levels, the slice flow through global placement with the floorplan check, early sign-off of both levels, the forwarding proof and the four-state check |
 | `make slice-place`, `make top-place` | synthesis, floorplan, grid, scan and placement of a level |
+| `make slice-gds slice-views`, `make top-gds` | clock tree, routing, ECO and trim (top), fill, GDS and, for the slice, its abstract and timing views |
 | `make bench` | the top-level bench on the RTL |
-| `make four-state`, `make scan-shift`, `make vt-share` | the project's own checks (each has a `-bad` target that shows it failing on a bad input) |
+| `make flat-timing` | flat timing, clock insertion and skew of the assembled unit at SS and FF in both modes |
+| `make scan-shift SCAN_STAGE=9_final` | a shift through every chain of the routed, assembled netlist |
+| `make four-state`, `make vt-share` | the four-state check and the SLVT share |
+| `make adopt-inputs` | takes an existing build folder as built from the present inputs |
 
-CI (`.ci/run`) installs what it uses and calls `make ci`.
+Every own check has a `-bad` target that shows it failing on a bad input. `REV=r2` selects the second outline. Stages rerun when the content of their inputs or their command changes, not when only the dates do. Each output keeps a record of its inputs beside it (`<output>.inputs`), and `make adopt-inputs` takes an existing build folder as current when it is first used without records. CI (`.ci/run`) installs what it uses and calls `make ci`.
 
 ## Own checks
 
 The `signoff` command does not trace scan chains, time the assembled unit flat, or measure some of the targets. These checks stand beside it:
 
+- `scripts/flat_timing.tcl`: `sta` on both levels' final netlists and SPEF, with `read_spef -path` for each slice copy, one corner a session. It fails on negative slack, on a clock insertion delay over 595 ps (latest arrival at SS with the late derate) or a skew over 100 ps at either corner, over every flop and SRAM clock pin of the unit, and on any loaded net without full parasitics.
+- `scripts/scan_shift.sh`: a shift through all ten chains of the assembled netlist, placed or routed.
 - `scripts/four_state.sh`: a four-state simulation in Icarus of the synthesized unit, in which no control output may be unknown after reset.
-- `scripts/scan_shift.sh`: a shift through all ten chains of the assembled netlist.
 - `scripts/vt_share.tcl`: the SLVT share of the cells of each level.
 - `scripts/floorplan_check.tcl`: utilization, pin sides, macro orientation, chains and routing layers of the placed slice.
+- `scripts/pins_compare.tcl`: the slice pins of r1 and r2 against each other.
+
+The SDC sets no limit on clock slew, so no own clock slew check applies.
 
 ## Layout of the repository
 
