@@ -123,9 +123,44 @@ The whole sign-off run (``signoff run signoff/ras_top.toml --record``, six threa
    FAIL  lvs          fail opens: 5 of 50935 nets open
    FAIL  ir           fail drop/VDD: 3.661 % (at most 1.5), 25.6 mV at u_slice0 (51.966, 107.277)
                       fail drop/VSS: 3.3254 % (at most 1.5), 23.3 mV at u_slice0 (51.966, 106.893)
+   FAIL  drc          fail rule/V7.AUX.1: 7 of 'V7 must be inside M7 and M8' at (13.39, 34.68) in ras_top ...
+
+The seven cuts belong to two via arrays 24 nm tall, where the point queue's own M7 straps end just inside an M8 strap. The trim stage now removes grid vias at V6 and above under 100 nm in either direction.
 
 The five nets are scan enable nets behind buffers that the ECO's slew repair had added before ``global_route -start_incremental``. They had no guides, and the detailed router left them without a wire and reported no violation. The repair now runs after ``-start_incremental``, and the ECO stops on any signal net with two pins or more and no wire (that test reads 5 on this database and 0 on the slice).
 
 The spine's drop is now at most 0.9%. The slice, which has had a whole run of its own since, comes to the top's IR check with its 102 mW, and the slices' pins are fed only where the core's M7 straps at 10.8 um cross them. Our own ``analyze_power_grid`` estimate with the same powers read 3.66% on this database, 1.63% with the slices' own M7 straps at 5.4 um, 1.30% at 2.7 um and 0.96% with 0.8 um straps at 2.7 um, the last now in ``flow/ras_top/pdn.tcl``.
 
 The first rerun of the ECO alone, in a copy of the build folder, was killed by the kernel's out-of-memory killer at 80% of its first routing pass (17.3 GB resident), while the r2 top's ECO ran beside it. The r2 run was stopped, and the ECO was started again.
+
+ECO rerun on the third run's routing
+------------------------------------
+
+The ECO, with its slew repair inside the incremental global route, ran again on the third run's routed database in a copy of the build folder (eight threads, 45 minutes to the picture). Every net was routed (the ECO's own test read 0), the router ended with 0 violations, no slew miss was left for the trim, one Vt swap brought the slice pins within 4.1 ps, and the trim removed 4 sliver vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup worst slack at SS / FF (ps)
+     - hold worst slack at SS / FF (ps)
+     - slice pins (ps)
+   * - 9_final (18:13)
+     - +4.8 / +147.7
+     - +13.7 / +9.5
+     - 148.6, 152.3, 152.7, 149.9
+
+Flat timing of this top with the signed-off slice passed at both corners in both modes (runs/r1_flat_scan.txt): worst setup slack +1.5 ps at SS (the ``rst_n`` recovery path into the core reset synchronizer), worst hold slack +2.0 ps at FF (inside a slice), latest clock arrival 449.4 ps at SS with the late derate, and 72.8 ps of skew at SS and 55.0 ps at FF over 28,298 sinks. The routed scan shift passed through all ten chains.
+
+r2 slice
+--------
+
+The r2 slice was taken from its placement through routing and views with the same scripts (six threads). At 9_final its worst setup slack was +13.7 ps at SS and its worst hold slack +4.1 ps at FF. Its whole sign-off run (``-D rev=r2``) passed 26 checks, IR drop among them (1.12%), and failed two:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/FF: 9 pins over; worst u_lanes/g_lane[3].u_lane/_3784_/A 0.3257 ns (at most 0.32)
+   FAIL  record       fail core_area_um2: 11978, recorded as 12864 (within 257)
+                      fail die_area_um2: 12458, recorded as 13363 (within 267)
+
+The record compares r2 with r1's row, because both revisions run under the name ``ras_slice``. The slew misses in lane 3 are not repaired yet. The r2 top was placed, and its routing was stopped when the kernel's out-of-memory killer had ended the r1 ECO beside it.
