@@ -164,3 +164,16 @@ The r2 slice was taken from its placement through routing and views with the sam
                       fail die_area_um2: 12458, recorded as 13363 (within 267)
 
 The record compares r2 with r1's row, because both revisions run under the name ``ras_slice``. The slew misses in lane 3 are not repaired yet. The r2 top was placed, and its routing was stopped when the kernel's out-of-memory killer had ended the r1 ECO beside it.
+
+Sign-off of the ECO rerun
+-------------------------
+
+``signoff run`` with the top's configuration pointed at the rerun's folder (seven threads, 38 minutes) passed 28 checks, routing, LVS, parasitics, DRC, slack (worst setup +1.8 ps, worst hold +9.5 ps), electrical, rtl, gatesim (24 of 24), bench, coverage and mutants among them, and failed:
+
+.. code-block:: text
+
+   FAIL  ir           fail drop/VDD: 3.661 % (at most 1.5), 25.6 mV at u_slice0 (51.966, 107.277)
+                      fail drop/VSS: 3.3254 % (at most 1.5), 23.3 mV at u_slice0 (51.966, 106.893)
+   ERROR record       error run: runs/signoff.csv has no row for ras_top_r1y
+
+The record error comes from the scratch configuration's name. The IR drop stands in signoff/pending until the top with the slices' own M7 straps has been routed and signed off.
