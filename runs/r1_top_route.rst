@@ -177,3 +177,8 @@ Sign-off of the ECO rerun
    ERROR record       error run: runs/signoff.csv has no row for ras_top_r1y
 
 The record error comes from the scratch configuration's name. The IR drop stands in signoff/pending until the top with the slices' own M7 straps has been routed and signed off.
+
+Fourth run: the slices' own M7 straps
+-------------------------------------
+
+The top ran from its grid with the slices' own M7 straps (0.8 um at 2.7 um), the ECO's slew repair inside the incremental route and the trim's sliver removal (eight threads, 89 minutes). Every net was routed, the router ended with 0 violations, the trim removed 2 sliver vias and the slice pins came within 4.6 ps (149.0 to 153.6 ps). Setup at SS failed by 36.2 ps (TNS -801.7 ps) at 9_final, on the ``rst_n`` recovery path into ``u_reset_sync_core``: the hold repair had put eight BUFx2 on that input, and each costs about 25 ps at SS. The hold repair inserted 4,271 buffers here and 4,229 in the ECO rerun, where the same path kept +1.8 ps, so the difference is within the scatter of one repair. The ECO's hold repair now keeps 20 ps of setup margin (``-setup_margin 20``), and the ECO was started again on this run's routing.
