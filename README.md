@@ -4,7 +4,7 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 ![r1 top with its four slices, routed](runs/r1_top_final.png)
 
-**Status: not signed off.** The slice of r1 is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The top of r1 is routed to GDS with its four slices and timing met at both corners, and its whole sign-off run on the routed database of 18:13 passed 28 checks and failed only static IR drop (3.66% at the slices' pins, signoff/pending), with a configuration pointed at that database's folder, so its record check could not apply. The grid fix is committed and that run was being routed at this writing. Revision r2 is routed at the slice level and its sign-off passed 26 checks and failed two (see the open items); the r2 top is placed, not routed. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+**Status: not signed off.** The slice of r1 is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The top of r1 is routed to GDS with its four slices and timing met at both corners, and its whole sign-off run on the routed database of 18:13 passed 28 checks and failed only static IR drop (3.66% at the slices' pins, signoff/pending), with a configuration pointed at that database's folder, so its record check could not apply. The grid fix is committed. Its first routed run missed setup at SS by 36.2 ps on the `rst_n` recovery path, where the hold repair had strung eight buffers, and its ECO was running again with a setup margin at this writing. Revision r2 is routed at the slice level and its sign-off passed 26 checks and failed two (see the open items); the r2 top is placed, not routed. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade,
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload` |
 | same-pixel stalls, dense overlap | 0 | 0 (the run fails on any stall) | bench `+test=dense` |
 | setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +1.8 ps; flat +1.5 ps | sign-off slack; flat timing |
-| hold at FF | slack at least 0 | slice +2.0 ps; top +9.5 ps; flat +2.0 ps at FF | sign-off slack; flat timing |
+| hold at FF | slack at least 0 | slice +2.0 ps; top +9.5 ps; flat +2.0 ps | sign-off slack; flat timing |
 | clock insertion, slice pin to sinks | part of 595 ps | 239 ps at SS, skew 24.7 ps | sign-off clocks |
 | clock to the four slice pins | within 10 ps | 148.6 to 152.7 ps, within 4.1 ps (nominal with derates in 9_final.rpt; the trim's nominal figures 155.6 to 159.8 ps) | trim stage, 9_final.rpt |
 | clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 449.4 ps at SS with the late derate; skew 72.8 ps at SS and 55.0 ps at FF over 28,298 sinks | `make flat-timing` |
@@ -32,8 +32,8 @@ Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade,
 
 ## Open items and known weaknesses
 
-- The top's sign-off has not passed yet. Its last complete run (database of 18:13) passed 28 checks and failed static IR drop, 3.66% (VDD) and 3.33% (VSS) at the slices' pins, and record only because it ran under a scratch name. The third routed run before it failed five checks: routing, LVS and parasitics on five scan enable nets that the ECO's slew repair had added outside the incremental global route, so they were never routed (fixed in `flow/scripts/eco.tcl`, which now also stops on any unrouted net), DRC on two sliver via arrays between the upper straps (removed by the trim stage), and static IR drop of 3.66% at the slices' supply pins, once each slice's own 102 mW was counted (the slices' own M7 straps in `flow/ras_top/pdn.tcl` bring our estimate to 0.96%). The top with the slices' own straps was being routed at this writing.
-- The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top.
+- The top's sign-off has not passed yet. Its last complete run (database of 18:13) passed 28 checks and failed static IR drop, 3.66% (VDD) and 3.33% (VSS) at the slices' pins, and record only because it ran under a scratch name. The third routed run before it failed five checks: routing, LVS and parasitics on five scan enable nets that the ECO's slew repair had added outside the incremental global route, so they were never routed (fixed in `flow/scripts/eco.tcl`, which now also stops on any unrouted net), DRC on two sliver via arrays between the upper straps (removed by the trim stage), and static IR drop of 3.66% at the slices' supply pins, once each slice's own 102 mW was counted (the slices' own M7 straps in `flow/ras_top/pdn.tcl` bring our estimate to 0.96%). The top with the slices' own straps missed setup by 36.2 ps after its first ECO (runs/r1_top_route.rst, fourth run), and its ECO was running again at this writing.
+- The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top, and with each register counted at its late arrival the `rst_n` recovery path read -0.96 ps on the top of 18:13; the figures above use the sign-off's convention.
 - The slice's hold slack at FF is 2.0 ps alone and +2.0 ps at FF in the flat unit, which leaves little margin.
 - Revision r2: the slice is routed, and its sign-off passed 26 checks and failed two. Electrical: 9 pins of lane 3 are up to 5.7 ps over the 320 ps slew limit at FF, not yet repaired. Record: the sign-off configuration names both revisions `ras_slice`, so r2's die and core areas (5% smaller by design) are compared with r1's recorded row. The r2 top was placed and its routing was stopped to free memory for r1, so `make pins-compare` on the final databases has not run.
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
