@@ -47,11 +47,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold
-# At FF a hold buffer delays by a third of what it costs at SS, so the
-# repair strung eight of them on the rst_n input and left its recovery path
-# 36 ps short at SS after the reroute (r1, fourth run). It keeps 20 ps of
-# setup margin now.
-repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 
 # Only new and resized cells may move in legalization, so the other cells
 # keep their wires.

@@ -42,6 +42,37 @@ report_check_types -max_slew -violators > $::env(BUILD_DIR)/8_3_trim_slew.rpt
 puts "slew violators left: [regexp -all -line {\(VIOLATED\)$} [read [set report [open $::env(BUILD_DIR)/8_3_trim_slew.rpt]]]]"
 close $report
 
+# Setup by Vt
+# At FF a hold buffer delays by a third of what it costs at SS, so a path
+# that hold repair padded can miss setup at SS once routed (the rst_n input
+# by 36 ps, r1). The hold buffers on the worst setup path go one Vt faster,
+# one at a time, as long as the worst hold slack stays above 3 ps.
+proc worst {side} {
+  return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+set tried {}
+for {set round 0} {$round < 80 && [worst max] < 2.0} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set chosen ""
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![string match *hold* [get_full_name $cell]]} continue
+    if {[dict exists $tried [get_full_name $cell]]} continue
+    regexp {_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> current
+    if {$current ne "SL"} { set chosen $cell; break }
+  }
+  if {$chosen eq ""} break
+  set faster [dict get {R L L SL} $current]
+  swap_vt $chosen $faster
+  if {[worst min] < 3.0} {
+    swap_vt $chosen $current
+    dict set tried [get_full_name $chosen] 1
+    continue
+  }
+  puts [format "setup round %d: %s to %s, worst setup %.1f ps, worst hold %.1f ps" $round [get_full_name $chosen] $faster [worst max] [worst min]]
+}
+puts [format "worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
+
 # Trunk
 # The routed trunk brings the four slice pins up to 12 ps apart (r1),
 # against 10 ps in the plan. Each round tries every other Vt of every trunk
