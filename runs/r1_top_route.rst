@@ -181,4 +181,4 @@ The record error comes from the scratch configuration's name. The IR drop stands
 Fourth run: the slices' own M7 straps
 -------------------------------------
 
-The top ran from its grid with the slices' own M7 straps (0.8 um at 2.7 um), the ECO's slew repair inside the incremental route and the trim's sliver removal (eight threads, 89 minutes). Every net was routed, the router ended with 0 violations, the trim removed 2 sliver vias and the slice pins came within 4.6 ps (149.0 to 153.6 ps). Setup at SS failed by 36.2 ps (TNS -801.7 ps) at 9_final, on the ``rst_n`` recovery path into ``u_reset_sync_core``: the hold repair had put eight BUFx2 on that input, and each costs about 25 ps at SS. The hold repair inserted 4,271 buffers here and 4,229 in the ECO rerun, where the same path kept +1.8 ps, so the difference is within the scatter of one repair. The ECO's hold repair now keeps 20 ps of setup margin (``-setup_margin 20``), and the ECO was started again on this run's routing.
+The top ran from its grid with the slices' own M7 straps (0.8 um at 2.7 um), the ECO's slew repair inside the incremental route and the trim's sliver removal (eight threads, 89 minutes). Every net was routed, the router ended with 0 violations, the trim removed 2 sliver vias and the slice pins came within 4.6 ps (149.0 to 153.6 ps). Setup at SS failed by 36.2 ps (TNS -801.7 ps) at 9_final, on the ``rst_n`` recovery path into ``u_reset_sync_core``: the hold repair had put eight BUFx2 on that input, and each costs about 25 ps at SS. The hold repair inserted 4,271 buffers here and 4,229 in the ECO rerun, where the same path kept +1.8 ps, so the difference is within the scatter of one repair. A rerun of the ECO with ``-setup_margin 20`` on the hold repair inserted the same 4,271 buffers, since the repair judges setup on the wires of the first route, and it was stopped. The trim stage now swaps the hold buffers on the worst setup path one Vt faster, one at a time, while the worst hold slack stays above 3 ps. On this run's ECO database it took four swaps (``hold3483`` and ``u_out_queue/hold12751``, each RVT to LVT to SLVT) to bring setup at SS from -36.2 ps to +1.6 ps, with hold at +9.0 ps.
