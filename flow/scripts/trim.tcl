@@ -45,26 +45,40 @@ close $report
 # Setup by Vt
 # At FF a hold buffer delays by a third of what it costs at SS, so a path
 # that hold repair padded can miss setup at SS once routed (the rst_n input
-# by 36 ps, r1). The hold buffers on the worst setup path go one Vt faster,
-# one at a time, as long as the worst hold slack stays above 3 ps.
+# by 36 ps, r1). The hold buffers on the worst setup paths under 10 ps go
+# one Vt faster, one at a time, then the paths' other gates, as long as the
+# worst hold slack stays above 3 ps. The margin covers the sign-off's reading of the port paths, 5 ps
+# below ours on the fourth routed top.
 proc worst {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 set tried {}
-for {set round 0} {$round < 80 && [worst max] < 2.0} {incr round} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+for {set round 0} {$round < 120 && [worst max] < 10.0} {incr round} {
   set chosen ""
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq "" || ![string match *hold* [get_full_name $cell]]} continue
-    if {[dict exists $tried [get_full_name $cell]]} continue
-    regexp {_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> current
-    if {$current ne "SL"} { set chosen $cell; break }
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] >= 10.0} break
+    foreach pattern {*hold* *} {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || ![string match $pattern [get_full_name $cell]]} continue
+        if {[dict exists $tried [get_full_name $cell]]} continue
+        if {![regexp {^[A-Z0-9a-z]+_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> current]} continue
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
+        if {$current ne "SL"} { set chosen $cell; break }
+      }
+      if {$chosen ne ""} break
+    }
+    if {$chosen ne ""} break
   }
-  if {$chosen eq ""} break
+  if {$chosen eq ""} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    puts "no Vt left on the worst path: [lmap point [get_property $path points] { set pin [get_property $point pin]; list [get_full_name $pin] }]"
+    break
+  }
   set faster [dict get {R L L SL} $current]
   swap_vt $chosen $faster
   if {[worst min] < 3.0} {
+    puts [format "setup round %d: %s to %s kept hold at %.1f ps only, undone" $round [get_full_name $chosen] $faster [worst min]]
     swap_vt $chosen $current
     dict set tried [get_full_name $chosen] 1
     continue
