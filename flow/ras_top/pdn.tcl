@@ -32,13 +32,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # The M7 straps cross each slice and drop onto its M6 supply pins. A slice
 # draws 102 mW, and with the core's M7 straps at 10.8 um the drop at the
-# slices' pins was 3.7% (r1). Their own M7 straps, 0.8 um wide at 2.7 um,
-# bring it under 1% in an analyze_power_grid estimate. The spine's M5 and M6
+# slices' pins was 3.7% (r1). Their own M7 straps at 2.7 um bring it to
+# 1.1% (sign-off, 0.8 um straps). M7 is at most 0.64 um wide (M7.W.2), so
+# the straps are 0.64 um, 1.18% in our analyze_power_grid estimate. The spine's M5 and M6
 # straps stop 1 um short of a slice at its sides, which owns those layers,
 # but only 0.2 um below it, so that the M5 straps still cross the rails of
 # the spine's top rows.
 define_pdn_grid -name slices -macro -cells ras_slice -orient {R0} -halo {1.0 0.2 1.0 1.0}
-add_pdn_stripe -grid slices -layer M7 -width 0.8 -spacing 0.3 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid slices -layer M7 -width 0.64 -spacing 0.3 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
