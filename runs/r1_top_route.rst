@@ -182,3 +182,15 @@ Fourth run: the slices' own M7 straps
 -------------------------------------
 
 The top ran from its grid with the slices' own M7 straps (0.8 um at 2.7 um), the ECO's slew repair inside the incremental route and the trim's sliver removal (eight threads, 89 minutes). Every net was routed, the router ended with 0 violations, the trim removed 2 sliver vias and the slice pins came within 4.6 ps (149.0 to 153.6 ps). Setup at SS failed by 36.2 ps (TNS -801.7 ps) at 9_final, on the ``rst_n`` recovery path into ``u_reset_sync_core``: the hold repair had put eight BUFx2 on that input, and each costs about 25 ps at SS. The hold repair inserted 4,271 buffers here and 4,229 in the ECO rerun, where the same path kept +1.8 ps, so the difference is within the scatter of one repair. A rerun of the ECO with ``-setup_margin 20`` on the hold repair inserted the same 4,271 buffers, since the repair judges setup on the wires of the first route, and it was stopped. The trim stage now swaps the hold buffers on the worst setup path one Vt faster, one at a time, while the worst hold slack stays above 3 ps. On this run's ECO database it took four swaps (``hold3483`` and ``u_out_queue/hold12751``, each RVT to LVT to SLVT) to bring setup at SS from -36.2 ps to +1.6 ps, with hold at +9.0 ps.
+
+Sign-off of the fourth run
+--------------------------
+
+With the trim's search extended to the other gates of a failing path and a 10 ps target, two more swaps (``input1872`` and ``u_out_queue/place1163`` to SLVT) brought our worst setup slack at SS to +17.2 ps at 9_final, with hold at +9.0 ps at FF. ``signoff run signoff/ras_top.toml --record`` on that database (13 threads, 21 minutes) passed 28 checks, among them slack (worst setup +11.6 ps at SS, worst hold +9.0 ps at FF), ir (1.11%), routing, LVS, parasitics, electrical, rtl, equiv, gatesim (24 of 24), bench, coverage, mutants and levels, and wrote the top's first rows of runs/signoff.csv. It failed one:
+
+.. code-block:: text
+
+   FAIL  drc          fail rule/M7.W.2: 191 of 'Max. horizontal width of M7 : 640nm' at (90.75, 107.96) in ras_top,
+                      (93.45, 107.96) in ras_top, (96.15, 107.96) in ras_top and 188 more; stock blocks have none
+
+The markers lie on the slices' own M7 straps, which this run drew 0.8 um wide. The grid now draws them 0.64 um; our estimate of the drop with them is 1.18% (it read 0.96% for the 0.8 um straps, against the sign-off's 1.11%). The top has not been routed again with that grid, and the miss stands in signoff/pending. Flat timing of this top passed in all four runs (setup +11.6 ps at SS, hold +2.0 ps at FF, insertion 446.1 ps, skew 70.5 ps at SS and 54.6 ps at FF), and so did the routed scan shift (runs/r1_flat_scan.txt).

@@ -266,3 +266,16 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - see record
      - see record
      - r1_top_route.rst
+   * - 23
+     - ``ras_top`` r1
+     - as run 20, slices' own M7 straps, trim's setup search
+     - routed, sign-off 28 of 29
+     - 0
+     - +11.6
+     - 0
+     - +9.0 at FF
+     - not read
+     - 0 (router); 191 M7.W.2 in sign-off
+     - 7,394
+     - 50,924
+     - r1_top_route.rst

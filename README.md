@@ -4,36 +4,36 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 ![r1 top with its four slices, routed](runs/r1_top_final.png)
 
-**Status: not signed off.** The slice of r1 is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The top of r1 is routed to GDS with its four slices and timing met at both corners, and its whole sign-off run on the routed database of 18:13 passed 28 checks and failed only static IR drop (3.66% at the slices' pins, signoff/pending), with a configuration pointed at that database's folder, so its record check could not apply. The grid fix is committed. Its first routed run missed setup at SS by 36.2 ps on the `rst_n` recovery path, where the hold repair had strung eight buffers, and its ECO was running again with a setup margin at this writing. Revision r2 is routed at the slice level and its sign-off passed 26 checks and failed two (see the open items); the r2 top is placed, not routed. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+**Status: not signed off.** The slice of r1 is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The top of r1 is routed to GDS with its four slices, and its whole sign-off run (`signoff run signoff/ras_top.toml --record`, database of 19:46) passed 28 checks and failed one: DRC finds 191 markers of M7.W.2, because the slices' own M7 power straps were drawn 0.8 um wide where M7 may be at most 0.64 um. The grid now draws them 0.64 um, and the top has not been routed again with it (signoff/pending). Revision r2 is routed at the slice level and its sign-off passed 26 checks and failed two (see the open items); the r2 top is placed, not routed. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
-Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 18:13 (runs/r1_top_route.rst, ECO rerun), run from 18:14 to 18:52. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (run of 18:23 on the r1 top of 18:13 and the r1 slice).
+Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 19:46 (runs/r1_top_route.rst, fourth run), run from 19:48 to 20:09. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (run of 19:46 to 20:05 on the same top and the r1 slice).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload` |
 | same-pixel stalls, dense overlap | 0 | 0 (the run fails on any stall) | bench `+test=dense` |
-| setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +1.8 ps; flat +1.5 ps | sign-off slack; flat timing |
-| hold at FF | slack at least 0 | slice +2.0 ps; top +9.5 ps; flat +2.0 ps | sign-off slack; flat timing |
+| setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +11.6 ps; flat +11.6 ps | sign-off slack; flat timing |
+| hold at FF | slack at least 0 | slice +2.0 ps; top +9.0 ps; flat +2.0 ps | sign-off slack; flat timing |
 | clock insertion, slice pin to sinks | part of 595 ps | 239 ps at SS, skew 24.7 ps | sign-off clocks |
-| clock to the four slice pins | within 10 ps | 148.6 to 152.7 ps, within 4.1 ps (nominal with derates in 9_final.rpt; the trim's nominal figures 155.6 to 159.8 ps) | trim stage, 9_final.rpt |
-| clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 449.4 ps at SS with the late derate; skew 72.8 ps at SS and 55.0 ps at FF over 28,298 sinks | `make flat-timing` |
+| clock to the four slice pins | within 10 ps | 149.0 to 153.6 ps, within 4.6 ps (9_final.rpt) | trim stage, 9_final.rpt |
+| clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 446.1 ps at SS with the late derate; skew 70.5 ps at SS and 54.6 ps at FF over 28,298 sinks | `make flat-timing` |
 | SLVT share | at most 28% of cells | slice 24.5%, top 14.5% (routed) | `make vt-share` |
 | slice utilization | 50% at the start | 49.6% placed, 52.5% routed | runs/, sign-off placement |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | slice 1.19%, top 3.66% at the slices' pins (pending, fix in the grid) | sign-off ir |
+| static IR drop | 1.5% slice, 1.5% top | slice 1.19%, top 1.11% (with 0.8 um slice straps; 1.18% estimated at 0.64 um) | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
-| DRC, LVS | clean | slice clean (stock rules aside); top clean | sign-off drc, lvs |
+| DRC, LVS | clean | slice clean (stock rules aside); top LVS clean, DRC 191 M7.W.2 markers on the slice straps (pending) | sign-off drc, lvs |
 | coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.0%, mutants 93.3% and 85.0% | sign-off coverage, mutants |
-| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists (r1 top of 18:13) | scan_chains.txt, `make scan-shift` |
+| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists (r1 top of 19:46) | scan_chains.txt, `make scan-shift` |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized | runs/r1_synthesis.rst |
 | cells, top | estimate 17,000 (corrected to 37,000) | 36,291 synthesized | runs/r1_top_route.rst |
 
 ## Open items and known weaknesses
 
-- The top's sign-off has not passed yet. Its last complete run (database of 18:13) passed 28 checks and failed static IR drop, 3.66% (VDD) and 3.33% (VSS) at the slices' pins, and record only because it ran under a scratch name. The third routed run before it failed five checks: routing, LVS and parasitics on five scan enable nets that the ECO's slew repair had added outside the incremental global route, so they were never routed (fixed in `flow/scripts/eco.tcl`, which now also stops on any unrouted net), DRC on two sliver via arrays between the upper straps (removed by the trim stage), and static IR drop of 3.66% at the slices' supply pins, once each slice's own 102 mW was counted (the slices' own M7 straps in `flow/ras_top/pdn.tcl` bring our estimate to 0.96%). The top with the slices' own straps missed setup by 36.2 ps after its first ECO (runs/r1_top_route.rst, fourth run), and its ECO was running again at this writing.
-- The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top, and with each register counted at its late arrival the `rst_n` recovery path read -0.96 ps on the top of 18:13; the figures above use the sign-off's convention.
+- The top's sign-off has not passed yet. Its last run (database of 19:46) failed only DRC: 191 markers of M7.W.2 on the slices' own M7 power straps, drawn 0.8 um wide against a 0.64 um maximum. `flow/ras_top/pdn.tcl` now draws them 0.64 um, which our IR estimate puts at 1.18%, and the top has to be routed again from its grid (about 90 minutes at eight threads) and signed off. Earlier top runs, recorded in runs/r1_top_route.rst, found and fixed five unrouted scan enable nets, sliver vias between the upper straps, the 3.66% drop at the slices' pins, and a 36 ps setup miss on hold-padded input paths (the trim now speeds those up by Vt).
+- The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top, and with each register counted at its late arrival the `rst_n` recovery path read -0.96 ps on the ECO rerun of 18:13. The figures above use the sign-off's convention.
 - The slice's hold slack at FF is 2.0 ps alone and +2.0 ps at FF in the flat unit, which leaves little margin.
 - Revision r2: the slice is routed, and its sign-off passed 26 checks and failed two. Electrical: 9 pins of lane 3 are up to 5.7 ps over the 320 ps slew limit at FF, not yet repaired. Record: the sign-off configuration names both revisions `ras_slice`, so r2's die and core areas (5% smaller by design) are compared with r1's recorded row. The r2 top was placed and its routing was stopped to free memory for r1, so `make pins-compare` on the final databases has not run.
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
