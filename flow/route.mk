@@ -48,10 +48,33 @@ $(slice_dir)/8_route.odb: $(slice_dir)/8_route.odb.inputs
 	$(slice_stage) flow/scripts/route.tcl 2>&1 | tee $(slice_dir)/logs/8_route.log
 	test -f $@
 
+ifeq ($(REV),r1)
 $(slice_dir)/9_final.odb.inputs: $(slice_dir)/8_route.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
 $(slice_dir)/9_final.odb: $(slice_dir)/9_final.odb.inputs
 	ROUTED_DB=$(slice_dir)/8_route.odb $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
 	test -f $@
+else
+# The routed r2 slice broke the slew limit at FF on 9 pins of lane 3, up to
+# 5.7 ps (its first sign-off), on one net of 70 loads driven by a BUFx10 in
+# SLVT, which a Vt swap cannot mend. Its routed database gets the top's ECO
+# (slew repair with a 20% margin, hold repair, a new route) and Vt trim.
+# r1 was signed off without these stages and keeps its flow.
+slice_outputs += 8_2_eco.odb 8_3_trim.odb
+$(slice_dir)/8_2_eco.odb.inputs: $(slice_dir)/8_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl
+$(slice_dir)/8_2_eco.odb: $(slice_dir)/8_2_eco.odb.inputs
+	$(slice_stage) flow/scripts/eco.tcl 2>&1 | tee $(slice_dir)/logs/8_2_eco.log
+	test -f $@
+
+$(slice_dir)/8_3_trim.odb.inputs: $(slice_dir)/8_2_eco.odb flow/scripts/trim.tcl flow/scripts/corners.tcl
+$(slice_dir)/8_3_trim.odb: $(slice_dir)/8_3_trim.odb.inputs
+	$(slice_stage) flow/scripts/trim.tcl 2>&1 | tee $(slice_dir)/logs/8_3_trim.log
+	test -f $@
+
+$(slice_dir)/9_final.odb.inputs: $(slice_dir)/8_3_trim.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
+$(slice_dir)/9_final.odb: $(slice_dir)/9_final.odb.inputs
+	ROUTED_DB=$(slice_dir)/8_3_trim.odb $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
+	test -f $@
+endif
 
 # The layer map is the platform's .lyt, whose LEF paths count from the
 # DEF's folder. The register files have no layout and stay empty cells.

@@ -1,5 +1,8 @@
 # Raster slice, hardened once and placed four times
 include = ["signoff/ras_slice.limits.toml", "signoff/ras_slice.$rev.toml"]
+# Each revision is its own variant, so that runs/signoff.csv keeps a row
+# set for each outline.
+name = "ras_slice-$rev"
 design = "designs/ras_slice.json"
 
 [vars]

@@ -1,5 +1,8 @@
 # Raster unit top with its four slices
 include = ["signoff/ras_top.limits.toml", "signoff/ras_top.$rev.toml"]
+# Each revision is its own variant, so that runs/signoff.csv keeps a row
+# set for each outline.
+name = "ras_top-$rev"
 design = "design.json"
 patience = 4
 

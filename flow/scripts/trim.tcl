@@ -1,4 +1,4 @@
-# Vt trim of the routed top at its extracted parasitics
+# Vt trim of a routed level at its extracted parasitics
 # A Vt swap keeps a cell's footprint and pins, so the wires stay as routed.
 
 read_db $::env(BUILD_DIR)/8_2_eco.odb
@@ -92,7 +92,8 @@ puts [format "worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
 # against 10 ps in the plan. Each round tries every other Vt of every trunk
 # buffer below the root, one at a time, and keeps the swap that narrows the
 # spread of the pins' nominal arrivals most, until they lie within 4 ps or
-# no swap helps.
+# no swap helps. A slice has no trunk.
+if {$::env(LEVEL) eq "ras_top"} {
 unset_timing_derate
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 proc pin_spread {} {
@@ -118,6 +119,7 @@ for {set round 0} {$round < 12 && [pin_spread] > 4.0} {incr round} {
   puts [format "trunk round %d: %s to %s, spread %.1f ps" $round [get_full_name [lindex $best 1]] [lindex $best 2] [pin_spread]]
 }
 puts "slice pins: [join [lmap slice $slices { format "%s %.1f ps" $slice [get_property [get_pins $slice/clk] arrival_max_rise] }] {, }]"
+}
 
 # Grid vias
 # Where a macro grid's M7 strap ends a few nanometres inside an M8 strap,
