@@ -176,3 +176,17 @@ $(top_dir)/9_final.png: $(top_dir)/9_final.png.inputs
 $(top_dir)/9_final.summary.inputs: $(top_dir)/9_final.odb
 $(top_dir)/9_final.summary: $(top_dir)/9_final.summary.inputs
 	$(call route_summary,$(top_dir),$(top_dir)/logs/8_2_eco.log)
+
+# ---------------------------------------------------------------------------
+# Inputs that every OpenROAD stage reads
+# ---------------------------------------------------------------------------
+
+# The stage scripts source the kit's libraries or corners, the level's
+# settings, the stage report and the stitcher; the top's stages read the
+# slice's abstract and its timing views too. Each stage's record lists them
+# all, so that a change in any of them reruns the stages from the first.
+flow_sourced = flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/stitch.tcl
+slice_view_files = $(slice_dir)/ras_slice.lef $(foreach corner,slow typical fast,$(slice_dir)/ras_slice_$(corner).lib)
+stage_records = $(patsubst %,$(1)/%.inputs,$(filter-out 1_synth.v,$(filter %.odb %.rpt %.lef,$(2))))
+$(call stage_records,$(slice_dir),$(slice_outputs)): $(flow_sourced) flow/ras_slice/settings.tcl
+$(call stage_records,$(top_dir),$(top_outputs)): $(flow_sourced) flow/ras_top/settings.tcl $(slice_view_files)

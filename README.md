@@ -40,7 +40,7 @@ Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade,
 - Mutant 22, 27, 90, 91 and 101 of the top and 26, 29, 91 and 104 of the slice survive. They change no output in functional operation that the bench can see (test mode, clock-gate enables that only save power, reads that feed nothing, equivalent counter bits), and both levels stay above the required share.
 - The dense run is bound by its input (1,202 words per 1,200 walker cycles), so a stall of one or two cycles per group would not show on `pt_ready`. The forwarding proof in formal/ covers the no-stall forwarding of every spacing from 1 to 6 directly.
 - Five occupancy assertions were removed from the top's RTL, because gate simulation starts every register at random and the internal reset can read inactive before the pin has acted. The bench still compares every word, so an overflow would show as a wrong pixel.
-- The stage records of the Makefile list each stage's own scripts, but not every script that those source (`settings.tcl`, `libraries.tcl` and `corners.tcl` for some stages), nor the kit or the tools, so a change there alone reruns nothing.
+- The stage records of the Makefile list each stage's own scripts, the scripts that they source, and, for the top, the slice's abstract and timing views, but not the kit or the tools, so a change there alone reruns nothing.
 - The scan shift simulation follows netlist connections, so it cannot see an unrouted net; routing, LVS and parasitics in sign-off do.
 
 ## Building and testing
