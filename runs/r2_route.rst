@@ -1,0 +1,57 @@
+Routing and sign-off of r2
+==========================
+
+Revision r2 is the lower outline: the slice is 8.91 um (33 rows) lower than r1 and the top lower by the same amount (runs/r1_r2_placement.rst). Both start from the frozen r1 netlists and keep the r1 chain order. The first routing of the r2 slice and its first sign-off run are recorded in runs/r1_top_route.rst, section "r2 slice".
+
+Slice ECO and trim
+------------------
+
+The first sign-off of the routed r2 slice failed electrical at FF in both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/FF: 9 pins over; worst u_lanes/g_lane[3].u_lane/_3784_/A 0.3257 ns (at most 0.32)
+
+All nine pins are loads of one net, ``u_lanes/net618``, which a BUFx10 in SLVT (``u_lanes/place618``) drives into 70 loads. A first try ran the trim's slew step alone on the routed database: it swapped that driver to SLVT, which it already was, and left 7 pins over (up to 3.9 ps at our reading). A Vt swap cannot mend a net of that load, so the r2 slice now goes through the top's routed ECO before its trim (``flow/route.mk``, r2 only, since r1 was signed off without it): slew repair with a 20% margin inside an incremental global route, hold repair with a 15 ps margin, and a new detailed route of every signal net.
+
+On the r2 slice (six threads, 26 minutes for the ECO), the slew repair inserted 8 buffers in 8 nets, and the hold repair inserted 1,154 buffers for 1,142 endpoints (+1.2% of area). The router ended with 0 violations and every signal net had a wire. The trim found no slew miss left and no setup path under 10 ps. At 9_final:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - cells
+     - SLVT share
+   * - first route (8_route)
+     - +13.7
+     - +4.1
+     - 31,209
+     - 24.81%
+   * - ECO and trim (9_final)
+     - +25.8
+     - +10.7
+     - 32,371
+     - 23.92%
+
+The flops' clock arrivals from the slice pin lie between 228.5 and 266.3 ps (mean 243.0 ps), and the eight banks are clocked 26.6 to 32.0 ps before the flops within 30 um of them. The slice pins of r1 and r2 agree on all 231 pins of the west, east and south edges (``scripts/pins_compare.tcl`` on both 9_final databases).
+
+Sign-off of the r2 slice
+------------------------
+
+``signoff run signoff/ras_slice.toml -D rev=r2 --record`` on that database (three threads, 22:00 to 22:21 for the last checks, 50 minutes in all) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1730 s
+   PASS  slack        36 of 36 items passed, 1732 s
+   PASS  clocks       10 of 10 items passed, 2573 s
+   PASS  ir           2 of 2 items passed, 2644 s
+   PASS  gatesim      24 of 24 items passed, 2918 s
+   PASS  drc          3 of 3 items passed, 2924 s
+   PASS  mutants      2 of 2 items passed, 3000 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ras_slice-r2: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: worst setup slack +25.8 ps at SS, worst hold slack +10.7 ps at FF, static IR drop 0.60% on VDD and 1.12% on VSS, port skew 10.2 ps at SS, clock slew at most 22.9 ps, cell area 4,516.6 um2, 102.5 mW. The configuration is now named ``ras_slice-$rev``, so these are the first rows of ``ras_slice-r2`` in runs/signoff.csv and the record had nothing to compare. The picture of the routed r2 slice is runs/r2_slice_final.png.
