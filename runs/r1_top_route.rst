@@ -194,3 +194,21 @@ With the trim's search extended to the other gates of a failing path and a 10 ps
                       (93.45, 107.96) in ras_top, (96.15, 107.96) in ras_top and 188 more; stock blocks have none
 
 The markers lie on the slices' own M7 straps, which this run drew 0.8 um wide. The grid now draws them 0.64 um; our estimate of the drop with them is 1.18% (it read 0.96% for the 0.8 um straps, against the sign-off's 1.11%). The top has not been routed again with that grid, and the miss stands in signoff/pending. Flat timing of this top passed in all four runs (setup +11.6 ps at SS, hold +2.0 ps at FF, insertion 446.1 ps, skew 70.5 ps at SS and 54.6 ps at FF), and so did the routed scan shift (runs/r1_flat_scan.txt).
+
+Fifth run: the slices' own M7 straps at 0.64 um
+-----------------------------------------------
+
+The top ran again from its grid with the slices' own M7 straps drawn 0.64 um wide at 2.7 um (``flow/ras_top/pdn.tcl``), and otherwise the flow of the fourth run (eight threads, 20:50 to 22:20, beside the r2 slice's ECO and the r2 top's flow). The ECO's slew repair inserted 37 buffers in 36 nets and its hold repair 4,218 buffers, every net was routed, and the router ended with 0 violations. The trim found no slew miss and no setup path under 10 ps, took three trunk swaps to SLVT (``trunk_west``, ``trunk_2``, ``trunk_1``) to bring the slice pins within 3.8 ps, and removed 2 sliver vias. At 9_final our worst setup slack was +10.1 ps at SS and our worst hold slack +8.6 ps at FF, with 50,868 cells (14.52% SLVT).
+
+``signoff run signoff/ras_top.toml --record`` on that database (nine threads, 32 minutes) passed every check but drc, and drc failed only on the pending row:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1922 s
+           fail pending/rule/M7.W.2: nothing fails under the pending row ras_top:drc:rule/M7.W.2: remove the row
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+   SIGNOFF FAIL ras_top-r1 (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The deck found no M7.W.2 marker, and the static IR drop came to 1.18% on VDD and 1.18% on VSS, at ``u_slice3``, as our estimate had given. The sign-off's worst setup slack was +4.6 ps at SS (``px_ready`` into ``u_out_queue/skid_data[2]``) and its worst hold slack +8.6 ps at FF. The run wrote the first rows of ``ras_top-r1`` to runs/signoff.csv, and the rows of the earlier runs under the name ``ras_top`` were removed, since that name is no longer run. The pending row was removed.
+
+Flat timing of this top with the signed-off r1 slice passed at both corners in both modes (runs/r1_flat_scan.txt): worst setup slack +8.4 ps at SS, worst hold slack +2.0 ps at FF (inside a slice), latest clock arrival 444.6 ps at SS with the late derate, and skew of 69.7 ps at SS and 56.2 ps at FF over 28,298 sinks.

@@ -279,3 +279,29 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 7,394
      - 50,924
      - r1_top_route.rst
+   * - 24
+     - ``ras_top`` r1
+     - as run 23, slices' own M7 straps at 0.64 um
+     - routed, sign-off (see record)
+     - 0
+     - +10.1
+     - 0
+     - +8.6 at FF
+     - not read
+     - 0
+     - 7,391
+     - 50,868
+     - r1_top_route.rst
+   * - 25
+     - ``ras_slice`` r2
+     - as run 21, routed ECO and trim
+     - routed, sign-off PASS
+     - 0
+     - +25.8
+     - 0
+     - +10.7 at FF
+     - 0
+     - 0
+     - 4,517
+     - 32,371
+     - r2_route.rst

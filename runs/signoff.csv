@@ -33,21 +33,21 @@ ras_slice-r2,setup_slack_ns,0.025751
 ras_slice-r2,synth_cells,28749
 ras_slice-r2,timed_endpoints,19908
 ras_slice-r2,wire_length_um,175611
-ras_top,bench_cycles,15426
-ras_top,bench_same_pixel_stalls,0
-ras_top,bench_samples_per_cycle,16
-ras_top,bench_steady_end_ns,13784.5
-ras_top,bench_steady_start_ns,3312.8
-ras_top,cell_area_um2,7394.22
-ras_top,core_area_um2,75862
-ras_top,die_area_um2,77185.5
-ras_top,excepted_endpoints,344
-ras_top,exceptions,10
-ras_top,hold_slack_ns,0.009019
-ras_top,max_delays_ns,0.909
-ras_top,period_ns,0.909
-ras_top,power_mw,468.428
-ras_top,setup_slack_ns,0.011578
-ras_top,synth_cells,36283
-ras_top,timed_endpoints,41156
-ras_top,wire_length_um,259870
+ras_top-r1,bench_cycles,15426
+ras_top-r1,bench_same_pixel_stalls,0
+ras_top-r1,bench_samples_per_cycle,16
+ras_top-r1,bench_steady_end_ns,13784.5
+ras_top-r1,bench_steady_start_ns,3312.8
+ras_top-r1,cell_area_um2,7390.98
+ras_top-r1,core_area_um2,75862
+ras_top-r1,die_area_um2,77185.5
+ras_top-r1,excepted_endpoints,344
+ras_top-r1,exceptions,10
+ras_top-r1,hold_slack_ns,0.008563
+ras_top-r1,max_delays_ns,0.909
+ras_top-r1,period_ns,0.909
+ras_top-r1,power_mw,468.436
+ras_top-r1,setup_slack_ns,0.004616
+ras_top-r1,synth_cells,36283
+ras_top-r1,timed_endpoints,41156
+ras_top-r1,wire_length_um,259834

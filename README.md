@@ -4,38 +4,38 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 ![r1 top with its four slices, routed](runs/r1_top_final.png)
 
-**Status: not signed off.** The slice of r1 is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The top of r1 is routed to GDS with its four slices, and its whole sign-off run (`signoff run signoff/ras_top.toml --record`, database of 19:46) passed 28 checks and failed one: DRC finds 191 markers of M7.W.2, because the slices' own M7 power straps were drawn 0.8 um wide where M7 may be at most 0.64 um. The grid now draws them 0.64 um, and the top has not been routed again with it (signoff/pending). Revision r2 is routed at the slice level and its sign-off passed 26 checks and failed two (see the open items); the r2 top is placed, not routed. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+**Status: r1 signed off at both levels; r2 slice signed off, r2 top in its flow.** The r1 slice is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The r1 top, routed to GDS with its four slices and the slices' own M7 straps at 0.64 um, is signed off: `signoff run signoff/ras_top.toml --record` ended SIGNOFF PASS ras_top-r1 with 29 checks (run of 22:54 to 23:28 on 2026-12-25, runs/r1_top_route.rst, fifth run). The r2 slice is signed off: `signoff run signoff/ras_slice.toml -D rev=r2 --record` ended SIGNOFF PASS ras_slice-r2 with 27 checks after a routed ECO and trim (runs/r2_route.rst). The r2 top is being routed again from its floorplan with the r2 slice's new views. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
-Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 19:46 (runs/r1_top_route.rst, fourth run), run from 19:48 to 20:09. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (run of 19:46 to 20:05 on the same top and the r1 slice).
+Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 22:18 (runs/r1_top_route.rst, fifth run), run from 22:54 to 23:28. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (that top and the r1 slice, runs/r1_flat_scan.txt). r2 figures are in runs/r2_route.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload` |
 | same-pixel stalls, dense overlap | 0 | 0 (the run fails on any stall) | bench `+test=dense` |
-| setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +11.6 ps; flat +11.6 ps | sign-off slack; flat timing |
-| hold at FF | slack at least 0 | slice +2.0 ps; top +9.0 ps; flat +2.0 ps | sign-off slack; flat timing |
+| setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +4.6 ps; flat +8.4 ps; r2 slice +25.8 ps | sign-off slack; flat timing |
+| hold at FF | slack at least 0 | slice +2.0 ps; top +8.6 ps; flat +2.0 ps; r2 slice +10.7 ps | sign-off slack; flat timing |
 | clock insertion, slice pin to sinks | part of 595 ps | 239 ps at SS, skew 24.7 ps | sign-off clocks |
-| clock to the four slice pins | within 10 ps | 149.0 to 153.6 ps, within 4.6 ps (9_final.rpt) | trim stage, 9_final.rpt |
-| clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 446.1 ps at SS with the late derate; skew 70.5 ps at SS and 54.6 ps at FF over 28,298 sinks | `make flat-timing` |
-| SLVT share | at most 28% of cells | slice 24.5%, top 14.5% (routed) | `make vt-share` |
+| clock to the four slice pins | within 10 ps | 147.8 to 151.6 ps, within 3.8 ps (9_final.rpt) | trim stage, 9_final.rpt |
+| clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 444.6 ps at SS with the late derate; skew 69.7 ps at SS and 56.2 ps at FF over 28,298 sinks | `make flat-timing` |
+| SLVT share | at most 28% of cells | slice 24.5%, top 14.5%, r2 slice 23.9% (routed) | `make vt-share` |
 | slice utilization | 50% at the start | 49.6% placed, 52.5% routed | runs/, sign-off placement |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | slice 1.19%, top 1.11% (with 0.8 um slice straps; 1.18% estimated at 0.64 um) | sign-off ir |
+| static IR drop | 1.5% slice, 1.5% top | slice 1.19%, top 1.18%, r2 slice 1.12% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
-| DRC, LVS | clean | slice clean (stock rules aside); top LVS clean, DRC 191 M7.W.2 markers on the slice straps (pending) | sign-off drc, lvs |
+| DRC, LVS | clean | slice and top clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
 | coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.0%, mutants 93.3% and 85.0% | sign-off coverage, mutants |
-| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists (r1 top of 19:46) | scan_chains.txt, `make scan-shift` |
+| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists (r1 top of 22:18) | scan_chains.txt, `make scan-shift` |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized | runs/r1_synthesis.rst |
 | cells, top | estimate 17,000 (corrected to 37,000) | 36,291 synthesized | runs/r1_top_route.rst |
 
 ## Open items and known weaknesses
 
-- The top's sign-off has not passed yet. Its last run (database of 19:46) failed only DRC: 191 markers of M7.W.2 on the slices' own M7 power straps, drawn 0.8 um wide against a 0.64 um maximum. `flow/ras_top/pdn.tcl` now draws them 0.64 um, which our IR estimate puts at 1.18%, and the top has to be routed again from its grid (about 90 minutes at eight threads) and signed off. Earlier top runs, recorded in runs/r1_top_route.rst, found and fixed five unrouted scan enable nets, sliver vias between the upper straps, the 3.66% drop at the slices' pins, and a 36 ps setup miss on hold-padded input paths (the trim now speeds those up by Vt).
+- The top's sign-off passes with little setup margin: +4.6 ps at SS on the `px_ready` input into the output queue's skid register, where our own reading at 9_final is +10.1 ps and flat timing +8.4 ps. Earlier top runs, recorded in runs/r1_top_route.rst, found and fixed five unrouted scan enable nets, sliver vias between the upper straps, the 3.66% drop at the slices' pins, a 36 ps setup miss on hold-padded input paths, and M7 straps over the 0.64 um maximum width.
 - The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top, and with each register counted at its late arrival the `rst_n` recovery path read -0.96 ps on the ECO rerun of 18:13. The figures above use the sign-off's convention.
 - The slice's hold slack at FF is 2.0 ps alone and +2.0 ps at FF in the flat unit, which leaves little margin.
-- Revision r2: the slice is routed, and its sign-off passed 26 checks and failed two. Electrical: 9 pins of lane 3 are up to 5.7 ps over the 320 ps slew limit at FF, not yet repaired. Record: the sign-off configuration names both revisions `ras_slice`, so r2's die and core areas (5% smaller by design) are compared with r1's recorded row. The r2 top was placed and its routing was stopped to free memory for r1, so `make pins-compare` on the final databases has not run.
+- Revision r2: the slice is signed off after a routed ECO (its first route broke the FF slew limit on one 70-load net). The r2 top is being routed again from its floorplan; its sign-off, flat timing, routed scan shift and the top's `make pins-compare` on final databases have not run yet. The slice pins of r1 and r2 agree on the final databases (231 pins).
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
 - Mutant 22, 27, 90, 91 and 101 of the top and 26, 29, 91 and 104 of the slice survive. They change no output in functional operation that the bench can see (test mode, clock-gate enables that only save power, reads that feed nothing, equivalent counter bits), and both levels stay above the required share.
 - The dense run is bound by its input (1,202 words per 1,200 walker cycles), so a stall of one or two cycles per group would not show on `pt_ready`. The forwarding proof in formal/ covers the no-stall forwarding of every spacing from 1 to 6 directly.
@@ -86,3 +86,5 @@ The SDC sets no limit on clock slew, so no own clock slew check applies.
 | signoff/ | sign-off configurations and the specification's limits |
 | scripts/, tests/ | own checks, CI steps, and the bad inputs that the checks must reject |
 | runs/ | the run table and the records of the runs that decided something |
+
+runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`). The rows named `ras_slice` come from the r1 slice's signed-off run under the name that the configuration had before each revision became a variant. runs/r1_flat_scan.txt is written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`.
