@@ -1,21 +1,21 @@
 name,figure,value
-ras_slice,bench_cycles,15426
-ras_slice,bench_same_pixel_stalls,0
-ras_slice,bench_samples_per_cycle,16
-ras_slice,bench_steady_end_ns,13784.5
-ras_slice,bench_steady_start_ns,3312.8
-ras_slice,cell_area_um2,4451.46
-ras_slice,core_area_um2,12864.2
-ras_slice,die_area_um2,13363.1
-ras_slice,excepted_endpoints,0
-ras_slice,exceptions,2
-ras_slice,hold_slack_ns,0.002009
-ras_slice,period_ns,0.909
-ras_slice,power_mw,102.34
-ras_slice,setup_slack_ns,0.030331
-ras_slice,synth_cells,28749
-ras_slice,timed_endpoints,19908
-ras_slice,wire_length_um,154423
+ras_slice-r1,bench_cycles,15426
+ras_slice-r1,bench_same_pixel_stalls,0
+ras_slice-r1,bench_samples_per_cycle,16
+ras_slice-r1,bench_steady_end_ns,13784.5
+ras_slice-r1,bench_steady_start_ns,3312.8
+ras_slice-r1,cell_area_um2,4451.46
+ras_slice-r1,core_area_um2,12864.2
+ras_slice-r1,die_area_um2,13363.1
+ras_slice-r1,excepted_endpoints,0
+ras_slice-r1,exceptions,2
+ras_slice-r1,hold_slack_ns,0.002009
+ras_slice-r1,period_ns,0.909
+ras_slice-r1,power_mw,102.34
+ras_slice-r1,setup_slack_ns,0.030331
+ras_slice-r1,synth_cells,28749
+ras_slice-r1,timed_endpoints,19908
+ras_slice-r1,wire_length_um,154423
 ras_slice-r2,bench_cycles,15426
 ras_slice-r2,bench_same_pixel_stalls,0
 ras_slice-r2,bench_samples_per_cycle,16
