@@ -144,8 +144,11 @@ $(top_dir)/8_route.odb: $(top_dir)/8_route.odb.inputs
 # Hold misses left by extraction and the trunk halves' routed mismatch are
 # mended on the routed database.
 $(top_dir)/8_2_eco.odb.inputs: $(top_dir)/8_route.odb flow/scripts/eco.tcl
+# From r2 on, the top's ECO reads its SDC after the parasitics (eco.tcl).
+top_eco_env = $(if $(filter r1,$(REV)),,ECO_SDC_AFTER_SPEF=1)
+$(top_dir)/8_2_eco.odb.inputs: stage_command = $(top_eco_env) $(top_stage)
 $(top_dir)/8_2_eco.odb: $(top_dir)/8_2_eco.odb.inputs
-	$(top_stage) flow/scripts/eco.tcl 2>&1 | tee $(top_dir)/logs/8_2_eco.log
+	$(top_eco_env) $(top_stage) flow/scripts/eco.tcl 2>&1 | tee $(top_dir)/logs/8_2_eco.log
 	test -f $@
 
 $(top_dir)/8_3_trim.odb.inputs: $(top_dir)/8_2_eco.odb flow/scripts/trim.tcl

@@ -55,3 +55,10 @@ Sign-off of the r2 slice
    SIGNOFF PASS ras_slice-r2: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures: worst setup slack +25.8 ps at SS, worst hold slack +10.7 ps at FF, static IR drop 0.60% on VDD and 1.12% on VSS, port skew 10.2 ps at SS, clock slew at most 22.9 ps, cell area 4,516.6 um2, 102.5 mW. The configuration is now named ``ras_slice-$rev``, so these are the first rows of ``ras_slice-r2`` in runs/signoff.csv and the record had nothing to compare. The picture of the routed r2 slice is runs/r2_slice_final.png.
+
+r2 top
+------
+
+The r2 top ran from its floorplan with the r2 slice's new views and the top's present flow (the slices' own M7 straps at 0.64 um, the ECO and the trim), on six threads from 21:31 to 23:31, beside other runs. The ECO's slew repair inserted 38 buffers in 37 nets and its hold repair 3,588 buffers; every net was routed and the router ended with 0 violations. The trim found no slew miss and no setup path under 10 ps, and one trunk swap (``trunk_1`` to SLVT) brought the slice pins within 4.3 ps (148.7 to 153.0 ps in 9_final.rpt). At 9_final our worst setup slack was +28.1 ps at SS and our worst hold slack +6.7 ps at FF, with 49,388 cells (14.95% SLVT). The four point-queue and output-queue register files are clocked 10.6 to 35.6 ps before their neighbouring flops. The top keeps the r1 chains: 9,742 flops on ``clk`` and 134 on ``pclk``.
+
+``make pins-compare PINS_STAGE=9_final`` passed on both levels: the r2 top's 304 pins and the r2 slice's 231 pins of the west, east and south edges stand where r1 has them. The picture of the routed r2 top is runs/r2_top_final.png.

@@ -87,4 +87,4 @@ The SDC sets no limit on clock slew, so no own clock slew check applies.
 | scripts/, tests/ | own checks, CI steps, and the bad inputs that the checks must reject |
 | runs/ | the run table and the records of the runs that decided something |
 
-runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`). The r1 slice was run again under its variant name (`signoff run signoff/ras_slice.toml --record`, SIGNOFF PASS ras_slice-r1, 23:29 to 00:11), which gave the same 17 figures as its first signed-off run under the former name `ras_slice`; those rows were removed. runs/r1_flat_scan.txt is written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`.
+runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`). The r1 slice was run again under its variant name (`signoff run signoff/ras_slice.toml --record`, SIGNOFF PASS ras_slice-r1, 23:29 to 23:58), which gave the same 17 figures as its first signed-off run under the former name `ras_slice`; those rows were removed. runs/r1_flat_scan.txt is written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`.
