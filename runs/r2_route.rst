@@ -62,3 +62,19 @@ r2 top
 The r2 top ran from its floorplan with the r2 slice's new views and the top's present flow (the slices' own M7 straps at 0.64 um, the ECO and the trim), on six threads from 21:31 to 23:31, beside other runs. The ECO's slew repair inserted 38 buffers in 37 nets and its hold repair 3,588 buffers; every net was routed and the router ended with 0 violations. The trim found no slew miss and no setup path under 10 ps, and one trunk swap (``trunk_1`` to SLVT) brought the slice pins within 4.3 ps (148.7 to 153.0 ps in 9_final.rpt). At 9_final our worst setup slack was +28.1 ps at SS and our worst hold slack +6.7 ps at FF, with 49,388 cells (14.95% SLVT). The four point-queue and output-queue register files are clocked 10.6 to 35.6 ps before their neighbouring flops. The top keeps the r1 chains: 9,742 flops on ``clk`` and 134 on ``pclk``.
 
 ``make pins-compare PINS_STAGE=9_final`` passed on both levels: the r2 top's 304 pins and the r2 slice's 231 pins of the west, east and south edges stand where r1 has them. The picture of the routed r2 top is runs/r2_top_final.png.
+
+First sign-off of the r2 top
+----------------------------
+
+``signoff run signoff/ras_top.toml -D rev=r2 --record`` on that database (eight threads, 23:38 to 00:15) passed 28 checks, drc, lvs, ir (1.25% at ``u_slice3``), routing, clocks, gatesim and mutants among them, and failed slack:
+
+.. code-block:: text
+
+   FAIL  slack        46 of 48 items passed, 92 s
+           fail hold/func/FF: -0.007046 ns (at least 0), pt_data[37] to u_point_queue/input_fields[37]$_DFF_P_/D; 26 of 20462 endpoints miss, by 0.0843 ns in all
+           fail hold/shift/FF: -0.007046 ns (at least 0), pt_data[37] to u_point_queue/input_fields[37]$_DFF_P_/D; 26 of 20454 endpoints miss, by 0.0843 ns in all
+   SIGNOFF FAIL ras_top-r2 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing of this top with the r2 slice (``make flat-timing REV=r2``) failed the same way at FF in both modes (worst hold slack -7.05 ps) and passed at SS (setup +25.8 ps, hold +14.7 ps).
+
+The input budgets of the SDC launch each port from the register nearest the mean clock arrival (``at_mean_arrival``), which is chosen when the SDC is read. The ECO read the SDC before the routed parasitics, so its hold repair worked against a reference register chosen on the unwired tree, and read these paths at +6.7 ps or better; sign-off launches them from ``u_setup/u_radius_divider/step_payload[10][43]`` at 220.7 ps (early, FF) against the capture register's 274.1 ps (late). The ECO now reads the SDC after the parasitics (``ECO_SDC_AFTER_SPEF``, set for the top from r2 on; r1 keeps the order it was signed off with), and the r2 top is run again from its ECO.
