@@ -34,6 +34,7 @@ Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade,
 
 - The top's sign-off passes with little setup margin: +4.6 ps at SS on the `px_ready` input into the output queue's skid register, where our own reading at 9_final is +10.1 ps and flat timing +8.4 ps. Earlier top runs, recorded in runs/r1_top_route.rst, found and fixed five unrouted scan enable nets, sliver vias between the upper straps, the 3.66% drop at the slices' pins, a 36 ps setup miss on hold-padded input paths, and M7 straps over the 0.64 um maximum width.
 - The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top, and with each register counted at its late arrival the `rst_n` recovery path read -0.96 ps on the ECO rerun of 18:13. The figures above use the sign-off's convention.
+- The SDC's input budgets launch each port from the register nearest the mean clock arrival, chosen when the SDC is read. The top's ECO reads it after the parasitics from r2 on; the trim and the final report still read it before them, so their hold figures on port paths can differ from the sign-off's (by 14 ps on the first r2 top: +6.7 ps against -7.0 ps). The trim keeps hold above 3 ps by its own reading.
 - The slice's hold slack at FF is 2.0 ps alone and +2.0 ps at FF in the flat unit, which leaves little margin.
 - Revision r2: the slice is signed off after a routed ECO (its first route broke the FF slew limit on one 70-load net). The r2 top is being routed again from its floorplan; its sign-off, flat timing, routed scan shift and the top's `make pins-compare` on final databases have not run yet. The slice pins of r1 and r2 agree on the final databases (231 pins).
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
