@@ -190,6 +190,8 @@ $(top_dir)/9_final.summary: $(top_dir)/9_final.summary.inputs
 # all, so that a change in any of them reruns the stages from the first.
 flow_sourced = flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/stitch.tcl
 slice_view_files = $(slice_dir)/ras_slice.lef $(foreach corner,slow typical fast,$(slice_dir)/ras_slice_$(corner).lib)
+# The views stage writes the three Liberty views beside the abstract.
+$(foreach corner,slow typical fast,$(slice_dir)/ras_slice_$(corner).lib): $(slice_dir)/ras_slice.lef ;
 stage_records = $(patsubst %,$(1)/%.inputs,$(filter-out 1_synth.v,$(filter %.odb %.rpt %.lef,$(2))))
 $(call stage_records,$(slice_dir),$(slice_outputs)): $(flow_sourced) flow/ras_slice/settings.tcl
 $(call stage_records,$(top_dir),$(top_outputs)): $(flow_sourced) flow/ras_top/settings.tcl $(slice_view_files)
