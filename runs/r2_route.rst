@@ -78,3 +78,21 @@ First sign-off of the r2 top
 Flat timing of this top with the r2 slice (``make flat-timing REV=r2``) failed the same way at FF in both modes (worst hold slack -7.05 ps) and passed at SS (setup +25.8 ps, hold +14.7 ps).
 
 The input budgets of the SDC launch each port from the register nearest the mean clock arrival (``at_mean_arrival``), which is chosen when the SDC is read. The ECO read the SDC before the routed parasitics, so its hold repair worked against a reference register chosen on the unwired tree, and read these paths at +6.7 ps or better; sign-off launches them from ``u_setup/u_radius_divider/step_payload[10][43]`` at 220.7 ps (early, FF) against the capture register's 274.1 ps (late). The ECO now reads the SDC after the parasitics (``ECO_SDC_AFTER_SPEF``, set for the top from r2 on; r1 keeps the order it was signed off with), and the r2 top is run again from its ECO.
+
+r2 top, ECO again with the SDC read after the parasitics
+--------------------------------------------------------
+
+The r2 top ran again from its ECO (ten threads, 00:13 to 01:13). With the reference registers chosen on the extracted tree, the hold repair found 3,762 endpoints and inserted 3,737 buffers (3,588 in the first ECO); the slew repair inserted 38 buffers in 37 nets. Every net was routed and the router ended with 0 violations. The trim took three setup swaps (``hold10159`` RVT to LVT to SLVT, ``hold6910`` RVT to LVT) to bring our worst setup slack at SS from +4.1 to +14.8 ps with hold at +7.3 ps at FF, and one trunk swap (``trunk_1`` to SLVT) left the slice pins within 5.1 ps (147.9 to 153.1 ps in 9_final.rpt; plan 10 ps). At 9_final: 49,537 cells, 14.90% SLVT.
+
+``signoff run signoff/ras_top.toml -D rev=r2 --record`` on that database (eleven threads, 01:15 to 01:43) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 250 s
+   PASS  slack        48 of 48 items passed, 251 s
+   SIGNOFF PASS ras_top-r2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: worst setup slack +29.6 ps at SS (``px_ready`` into ``u_out_queue/skid_data[24]``), worst hold slack +7.3 ps at FF (a scan path inside ``u_point_queue``), static IR drop 1.25%, clock skew 73.7 ps, port skew 39.3 ps (limit 45.45 ps), clock slew at most 49.7 ps, 0 DRC markers outside the stock rules, cell area 7,291 um2, 469 mW. They are the first rows of ``ras_top-r2`` in runs/signoff.csv.
+
+Flat timing of this top with the r2 slice passed at both corners in both modes (runs/r2_flat_scan.txt): worst setup slack +25.8 ps at SS, worst hold slack +2.2 ps at FF (inside a slice), latest clock arrival 451.3 ps at SS with the late derate, skew 71.9 ps at SS and 69.3 ps at FF over 28,298 sinks. The picture of the routed r2 top is runs/r2_top_final.png.
+Scan shift through the routed r2 netlists (``make scan-shift REV=r2 SCAN_STAGE=9_final``) passed through all ten chains (longest 9,742 flops).

@@ -305,3 +305,29 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 4,517
      - 32,371
      - r2_route.rst
+   * - 26
+     - ``ras_top`` r2
+     - as run 24, r2 slice views
+     - routed, sign-off 28 of 29 (hold at FF)
+     - 0
+     - +28.1
+     - 0
+     - +6.7 at FF (sign-off -7.0)
+     - not read
+     - 0
+     - 7,280
+     - 49,388
+     - r2_route.rst
+   * - 27
+     - ``ras_top`` r2
+     - as run 26, ECO reads the SDC after the parasitics
+     - routed, sign-off PASS
+     - 0
+     - +14.8
+     - 0
+     - +7.3 at FF
+     - not read
+     - 0
+     - 7,291
+     - 49,537
+     - r2_route.rst

@@ -56,16 +56,16 @@ ras_top-r2,bench_same_pixel_stalls,0
 ras_top-r2,bench_samples_per_cycle,16
 ras_top-r2,bench_steady_end_ns,13784.5
 ras_top-r2,bench_steady_start_ns,3312.8
-ras_top-r2,cell_area_um2,7280.2
+ras_top-r2,cell_area_um2,7291.06
 ras_top-r2,core_area_um2,71968.6
 ras_top-r2,die_area_um2,73272.9
 ras_top-r2,excepted_endpoints,344
 ras_top-r2,exceptions,10
-ras_top-r2,hold_slack_ns,-0.007046
+ras_top-r2,hold_slack_ns,0.007275
 ras_top-r2,max_delays_ns,0.909
 ras_top-r2,period_ns,0.909
-ras_top-r2,power_mw,469.06
-ras_top-r2,setup_slack_ns,0.041912
+ras_top-r2,power_mw,469.059
+ras_top-r2,setup_slack_ns,0.029617
 ras_top-r2,synth_cells,36283
 ras_top-r2,timed_endpoints,41156
-ras_top-r2,wire_length_um,316260
+ras_top-r2,wire_length_um,317193

@@ -4,29 +4,29 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 ![r1 top with its four slices, routed](runs/r1_top_final.png)
 
-**Status: r1 signed off at both levels; r2 slice signed off, r2 top in its flow.** The r1 slice is signed off: `signoff run signoff/ras_slice.toml --record` ended SIGNOFF PASS with 27 checks (runs/r1_slice_signoff.rst). The r1 top, routed to GDS with its four slices and the slices' own M7 straps at 0.64 um, is signed off: `signoff run signoff/ras_top.toml --record` ended SIGNOFF PASS ras_top-r1 with 29 checks (run of 22:54 to 23:28 on 2026-12-25, runs/r1_top_route.rst, fifth run). The r2 slice is signed off: `signoff run signoff/ras_slice.toml -D rev=r2 --record` ended SIGNOFF PASS ras_slice-r2 with 27 checks after a routed ECO and trim (runs/r2_route.rst). The r2 top is being routed again from its floorplan with the r2 slice's new views. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+**Status: signed off at both levels in both outlines.** Each of the four sign-off runs ended SIGNOFF PASS and recorded its figures in runs/signoff.csv: the r1 slice (`signoff run signoff/ras_slice.toml --record`, 27 checks, runs/r1_slice_signoff.rst), the r1 top with its four slices (`signoff run signoff/ras_top.toml --record`, 29 checks, 22:54 to 23:28 on 2026-12-25, runs/r1_top_route.rst, fifth run), the r2 slice (`-D rev=r2`, 27 checks, after a routed ECO and trim) and the r2 top (`-D rev=r2`, 29 checks, 01:15 to 01:43 on 2026-12-26, after the ECO was run again with its SDC read after the parasitics; runs/r2_route.rst). Flat timing and the routed scan shift pass on both assembled outlines. The RTL is frozen at commit 1044ade, the last to change rtl/. From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
-Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 22:18 (runs/r1_top_route.rst, fifth run), run from 22:54 to 23:28. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (that top and the r1 slice, runs/r1_flat_scan.txt). r2 figures are in runs/r2_route.rst.
+Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade, run of 14:23 to 15:07 on 2026-12-25). Top figures come from the sign-off run of the routed r1 top of 22:18 (runs/r1_top_route.rst, fifth run), run from 22:54 to 23:28. Flat figures come from `make flat-timing` on both levels' final netlists and parasitics (that top and the r1 slice, runs/r1_flat_scan.txt). r2 figures come from the sign-off runs of the r2 slice and the r2 top and from `make flat-timing REV=r2` (runs/r2_route.rst, runs/r2_flat_scan.txt).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload` |
 | same-pixel stalls, dense overlap | 0 | 0 (the run fails on any stall) | bench `+test=dense` |
-| setup at SS, 0.909 ns | slack at least 0 | slice +30.3 ps; top +4.6 ps; flat +8.4 ps; r2 slice +25.8 ps | sign-off slack; flat timing |
-| hold at FF | slack at least 0 | slice +2.0 ps; top +8.6 ps; flat +2.0 ps; r2 slice +10.7 ps | sign-off slack; flat timing |
+| setup at SS, 0.909 ns | slack at least 0 | r1: slice +30.3 ps, top +4.6 ps, flat +8.4 ps; r2: slice +25.8 ps, top +29.6 ps, flat +25.8 ps | sign-off slack; flat timing |
+| hold at FF | slack at least 0 | r1: slice +2.0 ps, top +8.6 ps, flat +2.0 ps; r2: slice +10.7 ps, top +7.3 ps, flat +2.2 ps | sign-off slack; flat timing |
 | clock insertion, slice pin to sinks | part of 595 ps | 239 ps at SS, skew 24.7 ps | sign-off clocks |
-| clock to the four slice pins | within 10 ps | 147.8 to 151.6 ps, within 3.8 ps (9_final.rpt) | trim stage, 9_final.rpt |
-| clock insertion and skew, flat unit | at most 595 ps and 100 ps | latest 444.6 ps at SS with the late derate; skew 69.7 ps at SS and 56.2 ps at FF over 28,298 sinks | `make flat-timing` |
-| SLVT share | at most 28% of cells | slice 24.5%, top 14.5%, r2 slice 23.9% (routed) | `make vt-share` |
+| clock to the four slice pins | within 10 ps | r1 147.8 to 151.6 ps, within 3.8 ps; r2 147.9 to 153.1 ps, within 5.1 ps (9_final.rpt) | trim stage, 9_final.rpt |
+| clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 444.6 ps at SS with the late derate, skew 69.7 ps at SS and 56.2 ps at FF; r2: 451.3 ps, skew 71.9 and 69.3 ps; over 28,298 sinks | `make flat-timing` |
+| SLVT share | at most 28% of cells | r1: slice 24.5%, top 14.5%; r2: slice 23.9%, top 14.9% (routed) | `make vt-share` |
 | slice utilization | 50% at the start | 49.6% placed, 52.5% routed | runs/, sign-off placement |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | slice 1.19%, top 1.18%, r2 slice 1.12% | sign-off ir |
+| static IR drop | 1.5% slice, 1.5% top | r1: slice 1.19%, top 1.18%; r2: slice 1.12%, top 1.25% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
-| DRC, LVS | clean | slice and top clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
+| DRC, LVS | clean | both levels of both outlines clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
 | coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.0%, mutants 93.3% and 85.0% | sign-off coverage, mutants |
-| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists (r1 top of 22:18) | scan_chains.txt, `make scan-shift` |
+| scan | every flop but synchronizer stages | 10 chains: 8 of 2,291 or 2,292 flops through the slices, 9,742 (clk) and 134 (pclk) at the top; shift simulation passes through all ten on the routed netlists of both outlines (r1 top of 22:18, r2 top of 01:13) | scan_chains.txt, `make scan-shift` |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized | runs/r1_synthesis.rst |
 | cells, top | estimate 17,000 (corrected to 37,000) | 36,291 synthesized | runs/r1_top_route.rst |
 
@@ -36,7 +36,7 @@ Slice figures come from the sign-off run of the r1 slice (RTL of commit 1044ade,
 - The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure. With the flat mean over all registers instead, the `px_ready` input path read -1.0 ps at SS on the third routed top, and with each register counted at its late arrival the `rst_n` recovery path read -0.96 ps on the ECO rerun of 18:13. The figures above use the sign-off's convention.
 - The SDC's input budgets launch each port from the register nearest the mean clock arrival, chosen when the SDC is read. The top's ECO reads it after the parasitics from r2 on; the trim and the final report still read it before them, so their hold figures on port paths can differ from the sign-off's (by 14 ps on the first r2 top: +6.7 ps against -7.0 ps). The trim keeps hold above 3 ps by its own reading.
 - The slice's hold slack at FF is 2.0 ps alone and +2.0 ps at FF in the flat unit, which leaves little margin.
-- Revision r2: the slice is signed off after a routed ECO (its first route broke the FF slew limit on one 70-load net). The r2 top is being routed again from its floorplan; its sign-off, flat timing, routed scan shift and the top's `make pins-compare` on final databases have not run yet. The slice pins of r1 and r2 agree on the final databases (231 pins).
+- Revision r2 runs flow stages that r1 was signed off without: the slice's routed ECO and trim (its first route broke the FF slew limit on one 70-load net), and, at the top, an ECO that reads the SDC after the parasitics (the first r2 top missed hold at FF by 7.0 ps on 26 `pt_data` inputs). r1 keeps its flow, so that it rebuilds as signed off. The r2 top's slice pins lie within 5.1 ps (r1: 3.8 ps; plan 10 ps). The pins of both levels agree between r1 and r2 on the final databases (304 top pins, 231 slice pins).
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
 - Mutant 22, 27, 90, 91 and 101 of the top and 26, 29, 91 and 104 of the slice survive. They change no output in functional operation that the bench can see (test mode, clock-gate enables that only save power, reads that feed nothing, equivalent counter bits), and both levels stay above the required share.
 - The dense run is bound by its input (1,202 words per 1,200 walker cycles), so a stall of one or two cycles per group would not show on `pt_ready`. The forwarding proof in formal/ covers the no-stall forwarding of every spacing from 1 to 6 directly.
@@ -88,4 +88,4 @@ The SDC sets no limit on clock slew, so no own clock slew check applies.
 | scripts/, tests/ | own checks, CI steps, and the bad inputs that the checks must reject |
 | runs/ | the run table and the records of the runs that decided something |
 
-runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`). The r1 slice was run again under its variant name (`signoff run signoff/ras_slice.toml --record`, SIGNOFF PASS ras_slice-r1, 23:29 to 23:58), which gave the same 17 figures as its first signed-off run under the former name `ras_slice`; those rows were removed. runs/r1_flat_scan.txt is written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`.
+runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`, `ras_top-r2`). The r1 slice was run again under its variant name (`signoff run signoff/ras_slice.toml --record`, SIGNOFF PASS ras_slice-r1, 23:29 to 23:58), which gave the same 17 figures as its first signed-off run under the former name `ras_slice`; those rows were removed. runs/r1_flat_scan.txt and runs/r2_flat_scan.txt are written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`.
