@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 5.0
+
+# Outline at RTL freeze: the first revision's slice, sized to start at 50%
+[[goal]]
+figure = "die_area_um2"
+max = 13364

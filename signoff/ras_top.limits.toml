@@ -94,3 +94,8 @@ min = 16
 [[goal]]
 figure = "bench_same_pixel_stalls"
 max = 0
+
+# Outline at RTL freeze: the first revision's unit, four slices on the spine
+[[goal]]
+figure = "die_area_um2"
+max = 77186
