@@ -48,17 +48,11 @@ $(slice_dir)/8_route.odb: $(slice_dir)/8_route.odb.inputs
 	$(slice_stage) flow/scripts/route.tcl 2>&1 | tee $(slice_dir)/logs/8_route.log
 	test -f $@
 
-ifeq ($(REV),r1)
-$(slice_dir)/9_final.odb.inputs: $(slice_dir)/8_route.odb flow/scripts/finish.tcl flow/scripts/stage_report.tcl
-$(slice_dir)/9_final.odb: $(slice_dir)/9_final.odb.inputs
-	ROUTED_DB=$(slice_dir)/8_route.odb $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
-	test -f $@
-else
-# The routed r2 slice broke the slew limit at FF on 9 pins of lane 3, up to
-# 5.7 ps (its first sign-off), on one net of 70 loads driven by a BUFx10 in
-# SLVT, which a Vt swap cannot mend. Its routed database gets the top's ECO
-# (slew repair with a 20% margin, hold repair, a new route) and Vt trim.
-# r1 was signed off without these stages and keeps its flow.
+# The routed slice gets the top's ECO (slew repair with a 20% margin, hold
+# repair at the extracted parasitics, a new route) and Vt trim. The first
+# routed r2 slice broke the slew limit at FF on 9 pins of lane 3, up to
+# 5.7 ps, on a 70-load net driven by an SLVT BUFx10, which a Vt swap cannot
+# mend.
 slice_outputs += 8_2_eco.odb 8_3_trim.odb
 $(slice_dir)/8_2_eco.odb.inputs: $(slice_dir)/8_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl
 $(slice_dir)/8_2_eco.odb: $(slice_dir)/8_2_eco.odb.inputs
@@ -74,7 +68,6 @@ $(slice_dir)/9_final.odb.inputs: $(slice_dir)/8_3_trim.odb flow/scripts/finish.t
 $(slice_dir)/9_final.odb: $(slice_dir)/9_final.odb.inputs
 	ROUTED_DB=$(slice_dir)/8_3_trim.odb $(slice_stage) flow/scripts/finish.tcl 2>&1 | tee $(slice_dir)/logs/9_final.log
 	test -f $@
-endif
 
 # The layer map is the platform's .lyt, whose LEF paths count from the
 # DEF's folder. The register files have no layout and stay empty cells.
@@ -102,7 +95,7 @@ $(slice_dir)/9_final.png: $(slice_dir)/9_final.png.inputs
 
 $(slice_dir)/9_final.summary.inputs: $(slice_dir)/9_final.odb
 $(slice_dir)/9_final.summary: $(slice_dir)/9_final.summary.inputs
-	$(call route_summary,$(slice_dir),$(slice_dir)/logs/8_route.log)
+	$(call route_summary,$(slice_dir),$(slice_dir)/logs/8_2_eco.log)
 
 # ---------------------------------------------------------------------------
 # Top
@@ -144,11 +137,8 @@ $(top_dir)/8_route.odb: $(top_dir)/8_route.odb.inputs
 # Hold misses left by extraction and the trunk halves' routed mismatch are
 # mended on the routed database.
 $(top_dir)/8_2_eco.odb.inputs: $(top_dir)/8_route.odb flow/scripts/eco.tcl
-# From r2 on, the top's ECO reads its SDC after the parasitics (eco.tcl).
-top_eco_env = $(if $(filter r1,$(REV)),,ECO_SDC_AFTER_SPEF=1)
-$(top_dir)/8_2_eco.odb.inputs: stage_command = $(top_eco_env) $(top_stage)
 $(top_dir)/8_2_eco.odb: $(top_dir)/8_2_eco.odb.inputs
-	$(top_eco_env) $(top_stage) flow/scripts/eco.tcl 2>&1 | tee $(top_dir)/logs/8_2_eco.log
+	$(top_stage) flow/scripts/eco.tcl 2>&1 | tee $(top_dir)/logs/8_2_eco.log
 	test -f $@
 
 $(top_dir)/8_3_trim.odb.inputs: $(top_dir)/8_2_eco.odb flow/scripts/trim.tcl

@@ -4,14 +4,16 @@ read_db $::env(BUILD_DIR)/6_1_tree.odb
 source flow/scripts/corners.tcl
 source flow/$::env(LEVEL)/settings.tcl
 
-# Port budgets follow the tree through the mean register arrival.
-set ::clock_tree_built 1
-read_sdc constraints/$::env(LEVEL).func.sdc
 source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
+
+# Port budgets follow the tree through the mean register arrival, which the
+# SDC takes when it is read, so it comes after the parasitics.
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL).func.sdc
 report_worst_slack -max
 report_worst_slack -min
 

@@ -18,15 +18,6 @@ foreach net [$block getNets] {
   }
 }
 
-# The SDC's port budgets name the register nearest the mean clock arrival
-# (at_mean_arrival), chosen when the SDC is read. Read before the
-# parasitics, that choice missed the sign-off's at FF: the r2 top's hold
-# repair left pt_data paths at +6.7 ps by its own reading, and sign-off,
-# with its reference register chosen on the extracted tree, read -7.0 ps on
-# 26 endpoints. With ECO_SDC_AFTER_SPEF the SDC is read once the
-# parasitics are in. r1 was signed off with the earlier order and keeps it.
-set sdc_after_spef [expr {[info exists ::env(ECO_SDC_AFTER_SPEF)] && $::env(ECO_SDC_AFTER_SPEF)}]
-if {!$sdc_after_spef} { read_sdc constraints/$::env(LEVEL).func.sdc }
 source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
@@ -36,7 +27,13 @@ write_spef $::env(BUILD_DIR)/8_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/8_route.spef
 }
-if {$sdc_after_spef} { read_sdc constraints/$::env(LEVEL).func.sdc }
+
+# The SDC's port budgets name the register nearest the mean clock arrival
+# (at_mean_arrival), chosen when the SDC is read, so it is read once the
+# parasitics are in. Read before them, the choice missed the sign-off's at
+# FF: the first r2 top's hold repair left pt_data paths at +6.7 ps by its own
+# reading, where sign-off read -7.0 ps on 26 endpoints.
+read_sdc constraints/$::env(LEVEL).func.sdc
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]

@@ -26,11 +26,11 @@ write_verilog -remove_cells $physical $::env(BUILD_DIR)/9_final.v
 # Each corner reads it on its own so that hold at the fast corner uses it.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/9_final.spef
-set ::clock_tree_built 1
-read_sdc constraints/$::env(LEVEL).func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/9_final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL).func.sdc
 
 # Timing
 source flow/scripts/stage_report.tcl

@@ -3,8 +3,6 @@
 read_db $::env(BUILD_DIR)/6_cts.odb
 source flow/scripts/corners.tcl
 source flow/$::env(LEVEL)/settings.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$::env(LEVEL).func.sdc
 source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
@@ -18,6 +16,8 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)
 # Timing repair on global route parasitics
 # Only LVT and RVT cells go in from here on.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL).func.sdc
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_vt_swap

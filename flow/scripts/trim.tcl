@@ -4,7 +4,6 @@
 read_db $::env(BUILD_DIR)/8_2_eco.odb
 source flow/scripts/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$::env(LEVEL).func.sdc
 
 # The ECO's own extraction, since an extraction here would drop the
 # router's patches from the database written below. A Vt swap keeps the
@@ -12,6 +11,7 @@ read_sdc constraints/$::env(LEVEL).func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/8_2_eco.spef
 }
+read_sdc constraints/$::env(LEVEL).func.sdc
 
 proc swap_vt {inst vt} {
   set cell [get_property $inst ref_name]
