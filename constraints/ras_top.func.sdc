@@ -72,9 +72,9 @@ set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 # Scan and test ports, half the period of their chain's clock. Chain 9 runs
 # through the APB flops on pclk, every other chain on clk.
 set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-  scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10] scan_in[11] scan_in[12]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-  scan_out[6] scan_out[7] scan_out[8]}]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[10] scan_out[11] scan_out[12]}]
 set_input_delay {*}$core_outside -max 454.5 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max 454.5 $test_outputs

@@ -50,9 +50,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Every other port on clk
 set core_inputs [get_ports {rst_n pt_valid pt_data[*] px_ready scan_en test_mode scan_in[0] scan_in[1]
-  scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+  scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[10] scan_in[11]
+  scan_in[12]}]
 set core_outputs [get_ports {pt_ready px_valid px_data[*] px_last scan_out[0] scan_out[1] scan_out[2]
-  scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+  scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[10] scan_out[11]
+  scan_out[12]}]
 set_input_delay {*}$core_outside -max 4500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4500 $core_outputs

@@ -86,10 +86,10 @@ Ports
      - in
      -
      - scan shift enable and test mode, 0 in functional operation
-   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - ``scan_in[12:0]``, ``scan_out[12:0]``
      - in, out
      -
-     - scan chains 0 to 7 run through the slices (chain 2s+j is chain j of slice s), 8 and 9 through the top
+     - scan chains 0 to 7 run through the slices (chain 2s+j is chain j of slice s), 8 and 10 to 12 through the top's ``clk`` flops, 9 through its ``pclk`` flops
 
 Both stream interfaces use the usual valid and ready rules. A word is transferred on a rising edge of ``clk`` at which valid and ready are both high. Once valid is high, the sender holds the word and valid until the transfer. ``pt_ready`` and ``px_valid`` never depend combinationally on ``pt_valid`` or ``px_ready``.
 

@@ -117,6 +117,10 @@ The APB settings (``CTRL`` and ``SCALE``, 17 bits) cross to the core as one tran
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Every flop is scanned except the reset synchronizers and the two-flop data synchronizers. In ``test_mode`` the synchronized resets are replaced by their pins, and every SRAM's read and write enables are held off. Clock gates sit behind the wrapper ``ras_clock_gate`` (an ASAP7 ICG with ``SE`` on ``scan_en``), at least one per bank pair and lane pipeline in the slice and one per divider pipeline at the top.
 
+Scan chains stay within one clock and are stitched in the layout after global placement. Each slice has two chains on ``clk`` of 2,291 or 2,292 flops, which the top passes out as chains 0 to 7 (chain 2s+j is chain j of slice s). The top's 9,742 ``clk`` flops form four chains of 2,435 or 2,436 (chains 8, 10, 11 and 12), and its 134 ``pclk`` flops form chain 9 through the APB registers. The longest chain is thus 6% longer than a slice's, and a pattern shifts in 2,436 cycles (24.4 us at 100 MHz). All scan pins stand at the south center of their level, and each chain opens and closes at the flop nearest its pins.
+
+Chains follow the clock tree. The flops of one clock net (a clock gate's output, or the clock itself) are stitched next to each other, walked in columns of about 5 um, and these groups follow each other from west to east by their mean position, so that a shift hop crosses from one gate's subtree to another only between groups. The stitched sequence of a clock is cut into equal parts, one for each chain. A hop between two flops of one group sees the skew of neighbouring leaves, no more than a functional path between them.
+
 Instances that the flow finds by name
 -------------------------------------
 

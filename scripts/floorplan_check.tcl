@@ -250,7 +250,7 @@ proc distance_to_pin {inst pin} {
   return [um [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]]
 }
 
-set chains [dict get {ras_slice {0 1} ras_top {8 9}} $level]
+set chains [dict get {ras_slice {0 1} ras_top {8 9 10 11 12}} $level]
 set problems {}
 set chained {}
 foreach index $chains {

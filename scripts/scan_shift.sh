@@ -32,14 +32,14 @@ SCRIPT
     test -s "$out/$level.v" || { echo "SCAN FAIL no netlist from $database"; exit 1; }
 done
 
-# Top chains 0 to 7 are chain j of slice s (2s + j), 8 and 9 the top's own.
+# Top chains 0 to 7 are chain j of slice s (2s + j), 8 to 12 the top's own.
 lengths=""
 for index in 0 1 2 3 4 5 6 7; do
     length=$(awk -F'\t' -v chain=$((index % 2)) '$1 == chain { print $3 }' "$slice_dir/scan_chains.txt")
     test -n "$length" || { echo "SCAN FAIL no slice chain $((index % 2))"; exit 1; }
     lengths="$lengths +length$index=$length"
 done
-for index in 8 9; do
+for index in 8 9 10 11 12; do
     length=$(awk -F'\t' -v chain=$index '$1 == chain { print $3 }' "$top_dir/scan_chains.txt")
     test -n "$length" || { echo "SCAN FAIL no top chain $index"; exit 1; }
     lengths="$lengths +length$index=$length"

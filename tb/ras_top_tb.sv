@@ -67,7 +67,7 @@ module ras_top_tb;
   logic [31:0] apb_pwdata;
   logic scan_en;
   logic test_mode;
-  logic [9:0] scan_in;
+  logic [12:0] scan_in;
 
   wire pt_valid = pt_valid_drive ^ probe_flip;
   wire px_ready = px_ready_drive ^ probe_flip;
@@ -81,7 +81,7 @@ module ras_top_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
-  wire [9:0] scan_out;
+  wire [12:0] scan_out;
 
   ras_top dut (
     .clk(clk),

@@ -120,7 +120,7 @@ foreach {bus width} {apb_paddr 12 apb_pwdata 32 apb_prdata 32} {
 }
 # Chain 9 runs through the APB flops, so its pins stand next to the APB group.
 lappend center_pins pclk presetn {scan_in[9]} {scan_out[9]} scan_en test_mode
-for {set i 0} {$i < 9} {incr i} {
+foreach i {0 1 2 3 4 5 6 7 8 10 11 12} {
   lappend center_pins "scan_in\[$i\]" "scan_out\[$i\]"
 }
 lappend center_pins clk rst_n

@@ -1,44 +1,56 @@
-# Scan chains stitched by location, within one clock a chain
+# Scan chains stitched in clock order, within one clock a chain
 
 set block [ord::get_db_block]
 
 # Chain order
-# Each chain is a loop out of its scan pins and back. The flops nearest the
-# pins in x are walked north first, the rest in rows of equal count from the
-# north down, back and forth, and the southern row last toward the pins.
-proc loop_order {flops pin_x pin_y side} {
+# A scan hop between two clock gates, or from a gated branch into the free
+# one, sees the skew between their subtrees with no logic to cover it: such
+# hops were 453 of the slice's 570 hold misses before repair. So the flops of
+# each clock net (a clock gate's output, or the clock itself) stay together,
+# walked in columns of about 5 um back and forth, and the groups follow each
+# other from west to east by their mean x. The sequence is cut into equal
+# parts, one a chain.
+proc group_order {flops} {
   set points {}
+  set x_min ""
   foreach flop $flops {
     set box [$flop getBBox]
-    set u [expr {$side * (([$box xMin] + [$box xMax]) / 2.0 - $pin_x)}]
-    set v [expr {([$box yMin] + [$box yMax]) / 2.0 - $pin_y}]
-    lappend points [list $flop $u $v]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lappend points [list $flop $x $y]
+    if {$x_min eq "" || $x < $x_min} { set x_min $x }
   }
-  set count [llength $points]
-  if {$count < 4} {
-    return [lmap point [lsort -real -index 1 $points] { lindex $point 0 }]
-  }
-  set u_span 1.0
-  set v_span 1.0
+  set columns {}
   foreach point $points {
-    set u_span [expr {max($u_span, [lindex $point 1])}]
-    set v_span [expr {max($v_span, [lindex $point 2])}]
+    dict lappend columns [expr {int(([lindex $point 1] - $x_min) / 5000.0)}] $point
   }
-  set columns [expr {max(2, round($u_span / 5000.0))}]
-  set rows [expr {max(2, 2 * round($v_span / 8000.0))}]
-
-  set points [lsort -real -index 1 $points]
-  set outward_count [expr {max(1, $count / $columns)}]
-  set outward [lsort -real -increasing -index 2 [lrange $points 0 $outward_count-1]]
-  set rest [lsort -real -decreasing -index 2 [lrange $points $outward_count end]]
-  set order [lmap point $outward { lindex $point 0 }]
-  set rest_count [llength $rest]
-  for {set row 0} {$row < $rows} {incr row} {
-    set band [lrange $rest [expr {$row * $rest_count / $rows}] [expr {($row + 1) * $rest_count / $rows - 1}]]
-    set direction [expr {$row % 2 == 0 ? "increasing" : "decreasing"}]
-    foreach point [lsort -real -$direction -index 1 $band] {
+  set order {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set direction [expr {$column % 2 == 0 ? "increasing" : "decreasing"}]
+    foreach point [lsort -real -$direction -index 2 [dict get $columns $column]] {
       lappend order [lindex $point 0]
     }
+  }
+  return $order
+}
+
+proc clock_order {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set box [$flop getBBox]
+      set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    }
+    lappend keyed [list $net [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach group [lsort -real -index 1 $keyed] {
+    lappend order {*}[group_order [dict get $groups [lindex $group 0]]]
   }
   return $order
 }
@@ -61,10 +73,10 @@ proc nearest_flop {flops x y} {
   return $best
 }
 
-# Chains: index, clock, part and number of parts (split by x)
+# Chains: index, clock, part and number of parts
 set chains [dict get {
   ras_slice {{0 clk 0 2} {1 clk 1 2}}
-  ras_top {{8 clk 0 1} {9 pclk 0 1}}
+  ras_top {{8 clk 0 4} {10 clk 1 4} {11 clk 2 4} {12 clk 3 4} {9 pclk 0 1}}
 } $::env(LEVEL)]
 
 # Revision r2 takes the chains of r1 flop for flop, so its netlist stays r1's.
@@ -78,7 +90,7 @@ if {[info exists ::env(FROZEN_DIR)]} {
   close $frozen
 } else {
   # The flops nearest the scan pins are set aside first, to open and close
-  # their chains, and the rest of each clock's flops are split by x.
+  # their chains.
   set ends {}
   set reserved {}
   foreach chain $chains {
@@ -104,25 +116,14 @@ if {[info exists ::env(FROZEN_DIR)]} {
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
       set inst [sta::sta_to_db_inst $cell]
       if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $reserved $inst]} {
-        set box [$inst getBBox]
-        lappend flops [list $inst [expr {[$box xMin] + [$box xMax]}]]
+        lappend flops $inst
       }
     }
-    set flops [lsort -real -index 1 $flops]
+    set flops [clock_order $flops]
     set count [llength $flops]
     set flops [lrange $flops [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-    set flops [lmap flop $flops { lindex $flop 0 }]
-
-    lassign [pin_center "scan_in\[$index\]"] pin_x pin_y
-    set west {}
-    set east {}
-    foreach flop $flops {
-      set box [$flop getBBox]
-      if {[$box xMin] + [$box xMax] < 2 * $pin_x} { lappend west $flop } else { lappend east $flop }
-    }
     lassign [dict get $ends $index] first last
-    dict set orders $index [concat [list $first] [loop_order $west $pin_x $pin_y -1] \
-      [loop_order $east $pin_x $pin_y 1] [list $last]]
+    dict set orders $index [concat [list $first] $flops [list $last]]
   }
 }
 

@@ -34,9 +34,9 @@ module ras_top (
     input  logic         scan_en,
     input  logic         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [9:0]   scan_in,
+    input  logic [12:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [9:0]   scan_out
+    output logic [12:0]  scan_out
 );
 
     // Resets
@@ -253,7 +253,7 @@ module ras_top (
     );
 
     // The top's own chains are stitched in the layout.
-    assign scan_out[9:8] = 2'b00;
+    assign scan_out[12:8] = 5'b00000;
 
     // Readout
     logic [3:0]        pop;

@@ -16,7 +16,7 @@ module ras_top_four_state_tb;
     reg  [31:0]  apb_pwdata = 32'd0;
     reg          scan_en = 1'b0;
     reg          test_mode = 1'b0;
-    reg  [9:0]   scan_in = 10'd0;
+    reg  [12:0]  scan_in = 13'd0;
 
     wire         pt_ready;
     wire         px_valid;
@@ -25,7 +25,7 @@ module ras_top_four_state_tb;
     wire [31:0]  apb_prdata;
     wire         apb_pready;
     wire         apb_pslverr;
-    wire [9:0]   scan_out;
+    wire [12:0]  scan_out;
 
     ras_top dut (
         .clk (clk), .rst_n (rst_n), .pclk (pclk), .presetn (presetn),

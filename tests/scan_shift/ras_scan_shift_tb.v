@@ -2,12 +2,12 @@
 `timescale 1ps/1ps
 module ras_scan_shift_tb;
 
-    localparam integer CHAINS = 10;
+    localparam integer CHAINS = 13;
     localparam integer CHECKED = 200;
 
     reg          clk = 1'b0;
-    reg  [9:0]   scan_in = 10'd0;
-    wire [9:0]   scan_out;
+    reg  [12:0]  scan_in = 13'd0;
+    wire [12:0]  scan_out;
     wire         pt_ready;
     wire         px_valid;
     wire [63:0]  px_data;
