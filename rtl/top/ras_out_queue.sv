@@ -2,7 +2,9 @@
 // words in the other, then a two-entry output register at the east pins. The RAMs
 // hold their read data while not read and so form the read stage, which moves on
 // only while the second output entry is free, so px_ready reaches only the output
-// register. px_last is counted here, since every group has exactly 1,024 words.
+// register. The skid entry loads on every take, so px_ready reaches only the
+// main entry's enables and the valid flags beside the east pins. px_last is
+// counted here, since every group has exactly 1,024 words.
 module ras_out_queue (
     input  logic        clk,
     input  logic        rst_n,
@@ -136,7 +138,7 @@ module ras_out_queue (
             if (main_free) begin
                 px_last <= skid_valid ? skid_last : read_last;
             end
-            if (take & ~main_free) begin
+            if (take) begin
                 skid_last <= read_last;
             end
         end
@@ -146,7 +148,7 @@ module ras_out_queue (
         if (main_free) begin
             px_data <= skid_valid ? skid_data : read_word;
         end
-        if (take & ~main_free) begin
+        if (take) begin
             skid_data <= read_word;
         end
     end
