@@ -53,6 +53,18 @@ scan-shift-bad: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_SLICE_DIR)/$(SCAN_STAGE
 		echo "scan shift check passed a broken chain"; exit 1; fi
 	grep "SCAN FAIL chain 0" $(scan_out)/bad.log
 
+# Hold misses by kind and clock arrival by gate before hold repair. No
+# prerequisites, so that a report never rebuilds a stage.
+.PHONY: hold-kinds
+HOLD_STAGE ?= 6_1_tree
+hold-kinds:
+	test -f $(slice_dir)/$(HOLD_STAGE).odb
+	HOLD_DB=$(slice_dir)/$(HOLD_STAGE).odb HOLD_REPORT=$(slice_dir)/$(HOLD_STAGE).hold_kinds.txt \
+		$(slice_stage) scripts/hold_kinds.tcl > $(slice_dir)/logs/hold_kinds.log 2>&1
+	test -f $(top_dir)/$(HOLD_STAGE).odb
+	HOLD_DB=$(top_dir)/$(HOLD_STAGE).odb HOLD_REPORT=$(top_dir)/$(HOLD_STAGE).hold_kinds.txt \
+		$(top_stage) scripts/hold_kinds.tcl > $(top_dir)/logs/hold_kinds.log 2>&1
+
 # Flat timing of the assembled unit from both levels' final netlists and
 # parasitics, at each corner and mode
 .PHONY: flat-timing flat-timing-bad
