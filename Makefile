@@ -220,7 +220,7 @@ adopt-inputs:
 # Floorplan and scan check, and the lean flow that CI runs on the slice
 # ---------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-top check-floorplan-bad ci-flow
+.PHONY: check-floorplan check-floorplan-top check-floorplan-bad check-floorplan-bad-chains ci-flow
 check-floorplan: $(slice_dir)/5_1_global.odb
 	LEVEL=ras_slice CHECK_DB=$< $(OPENROAD) scripts/floorplan_check.tcl
 
@@ -236,7 +236,17 @@ check-floorplan-bad: $(slice_dir)/5_1_global.odb
 	grep "FAIL macros" $(slice_dir)/logs/bad_floorplan.log
 	grep "FAIL pin-sides" $(slice_dir)/logs/bad_floorplan.log
 
-ci-flow: check-floorplan check-floorplan-bad
+# It must also reject chains out of balance and out of clock order.
+check-floorplan-bad-chains: $(slice_dir)/5_1_global.odb
+	BAD_SOURCE=$< BAD_ORDER=$(slice_dir)/scan_order.txt BAD_DB=$(slice_dir)/bad_chains.odb \
+		$(OPENROAD) tests/cases/bad_chain_order.tcl
+	if LEVEL=ras_slice CHECK_DB=$(slice_dir)/bad_chains.odb $(OPENROAD) scripts/floorplan_check.tcl \
+		> $(slice_dir)/logs/bad_chains.log 2>&1; then \
+		echo "floorplan check passed chains out of balance and order"; exit 1; fi
+	grep "FAIL chain-balance" $(slice_dir)/logs/bad_chains.log
+	grep "FAIL chain-order" $(slice_dir)/logs/bad_chains.log
+
+ci-flow: check-floorplan check-floorplan-bad check-floorplan-bad-chains
 
 include scripts/project.mk
 -include flow/route.mk

@@ -253,6 +253,7 @@ proc distance_to_pin {inst pin} {
 set chains [dict get {ras_slice {0 1} ras_top {8 9 10 11 12}} $level]
 set problems {}
 set chained {}
+set chain_flops {}
 foreach index $chains {
   set scan_in "scan_in\[$index\]"
   set scan_out "scan_out\[$index\]"
@@ -280,6 +281,7 @@ foreach index $chains {
     }
     set net [[$item findITerm QN] getNet]
   }
+  dict set chain_flops $index $flops
   if {![llength $flops]} continue
   set first [distance_to_pin [lindex $flops 0] $scan_in]
   set last [distance_to_pin [lindex $flops end] $scan_out]
@@ -295,6 +297,45 @@ foreach inst [$block getInsts] {
   }
 }
 verdict chains $problems
+
+# Chain balance and clock order
+# The chains of one clock differ by one flop at most. Ahead of the clock
+# tree each flop's clock net is its gate's output or the clock itself, and a
+# chain in clock order changes net only between gate groups, at its two
+# ends and where the clock's sequence is cut: over the level, at most the
+# number of nets plus three a chain.
+set problems {}
+set clocks [dict get {ras_slice {0 clk 1 clk} ras_top {8 clk 9 pclk 10 clk 11 clk 12 clk}} $level]
+set lengths {}
+dict for {index clock} $clocks {
+  dict lappend lengths $clock [llength [dict get $chain_flops $index]]
+}
+dict for {clock values} $lengths {
+  set values [lsort -integer $values]
+  if {[lindex $values end] - [lindex $values 0] > 1} {
+    lappend problems "$clock chains of $values flops"
+  }
+}
+verdict chain-balance $problems
+
+set problems {}
+set nets {}
+set changes 0
+dict for {index flops} $chain_flops {
+  set previous ""
+  foreach flop $flops {
+    set net [[[$flop findITerm CLK] getNet] getName]
+    dict set nets $net 1
+    if {$previous ne "" && $net ne $previous} { incr changes }
+    set previous $net
+  }
+}
+set allowed [expr {[dict size $nets] + 3 * [dict size $chain_flops]}]
+puts "clock net changes along the chains: $changes (at most $allowed)"
+if {$changes > $allowed} {
+  lappend problems "$changes clock net changes along the chains, over $allowed"
+}
+verdict chain-order $problems
 
 # Routing layers
 set problems {}

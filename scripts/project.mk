@@ -57,13 +57,19 @@ scan-shift-bad: $(SCAN_TOP_DIR)/$(SCAN_STAGE).odb $(SCAN_SLICE_DIR)/$(SCAN_STAGE
 # prerequisites, so that a report never rebuilds a stage.
 .PHONY: hold-kinds
 HOLD_STAGE ?= 6_1_tree
-hold-kinds:
-	test -f $(slice_dir)/$(HOLD_STAGE).odb
-	HOLD_DB=$(slice_dir)/$(HOLD_STAGE).odb HOLD_REPORT=$(slice_dir)/$(HOLD_STAGE).hold_kinds.txt \
-		$(slice_stage) scripts/hold_kinds.tcl > $(slice_dir)/logs/hold_kinds.log 2>&1
-	test -f $(top_dir)/$(HOLD_STAGE).odb
-	HOLD_DB=$(top_dir)/$(HOLD_STAGE).odb HOLD_REPORT=$(top_dir)/$(HOLD_STAGE).hold_kinds.txt \
-		$(top_stage) scripts/hold_kinds.tcl > $(top_dir)/logs/hold_kinds.log 2>&1
+HOLD_LEVELS ?= slice top
+hold-kinds: $(foreach level,$(HOLD_LEVELS),hold-kinds-$(level))
+hold-kinds-%:
+	test -f $($*_dir)/$(HOLD_STAGE).odb
+	HOLD_DB=$($*_dir)/$(HOLD_STAGE).odb HOLD_REPORT=$($*_dir)/$(HOLD_STAGE).hold_kinds.txt \
+		$($*_stage) scripts/hold_kinds.tcl > $($*_dir)/logs/hold_kinds.log 2>&1
+
+# Worst port-path slack at both ends of the spine on the routed top
+.PHONY: port-slack
+port-slack:
+	test -f $(top_dir)/9_final.odb
+	PORT_DB=$(top_dir)/9_final.odb PORT_SPEF=$(top_dir)/9_final.spef PORT_REPORT=$(top_dir)/9_final.ports.txt \
+		$(top_stage) scripts/port_slack.tcl > $(top_dir)/logs/port_slack.log 2>&1
 
 # Flat timing of the assembled unit from both levels' final netlists and
 # parasitics, at each corner and mode
