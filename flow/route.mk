@@ -166,6 +166,17 @@ $(top_dir)/9_final.png: $(top_dir)/9_final.png.inputs
 	klayout -zz -rd boxes_file=$(top_dir)/9_final.boxes -rd png_file=$@ -rd width=1400 -rd height=560 \
 		-r flow/scripts/picture.py
 
+# The unit with each slice's own cells and banks, and no power grid. No
+# prerequisites, so that a picture never rebuilds a stage.
+.PHONY: unit-picture
+unit-picture:
+	test -f $(top_dir)/9_final.odb
+	test -f $(slice_dir)/9_final.odb
+	PICTURE_DB=$(top_dir)/9_final.odb SLICE_DB=$(slice_dir)/9_final.odb PICTURE_BOXES=$(top_dir)/unit.boxes \
+		$(OPENROAD) flow/scripts/unit_picture.tcl > $(top_dir)/logs/unit_picture.log
+	klayout -zz -rd boxes_file=$(top_dir)/unit.boxes -rd png_file=$(top_dir)/unit.png -rd width=1400 -rd height=560 \
+		-r flow/scripts/picture.py
+
 $(top_dir)/9_final.summary.inputs: $(top_dir)/9_final.odb
 $(top_dir)/9_final.summary: $(top_dir)/9_final.summary.inputs
 	$(call route_summary,$(top_dir),$(top_dir)/logs/8_2_eco.log)
