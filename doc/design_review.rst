@@ -92,3 +92,78 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - A core reset after 5 of a group's 9 points leaves points 6 to 9 and a group end with no group start, and cuts an output group short, so the output block misplaces the next group.
      - After a core reset the unit discards words until a group start, and the output block drops a partial group at that reset (interface document, Resets).
      - ``+test=reset_core`` (reset in mid-group, tail words sent after the release)
+
+Review of the scan chain change
+-------------------------------
+
+The change to four top chains on ``clk`` and to chains stitched in clock order was reviewed by a reviewer who had only the requirements and the changed plan. The rows below give each finding and what was done with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 36 28 20
+
+   * - id
+     - severity
+     - finding
+     - disposition
+     - covered by
+   * - DR-17
+     - fault
+     - Cutting one west-to-east sequence into four parts puts most chains' first and last groups far from the south-center pins, against the plan's rule that each chain opens and closes beside its pins.
+     - Each chain's first and last flops are the flops nearest its pins, set aside before the clock order. The hops from them into the chain's groups are long nets, buffered by repair and timed in both modes.
+     - Floorplan check in CI (chains open and close within 20 um of their pins), sign-off timing in ``shift``
+   * - DR-18
+     - risk
+     - The ungated flops of the top spread over the whole row, so that group is walked across the row and the next group starts back at the west end. Chains can span half the row.
+     - Accepted. Inside a group the walk keeps hops short (5 um columns). The jumps between groups number one per group and are counted.
+     - Floorplan check (clock net changes along the chains, scan wire length and longest hop), congestion at global route
+   * - DR-19
+     - risk
+     - A hop between two groups is still a direct flop-to-flop path between two subtrees, the kind that failed hold before.
+     - Left to hold repair, as the plan now states. Their number is bounded by the floorplan check and the misses are counted before repair.
+     - ``make hold-kinds`` on the tree stage, runs/ records of both levels
+   * - DR-20
+     - risk
+     - The order is fixed before the tree, so neighbours in a group can end on different leaves.
+     - Hold repair still runs on every scan input. The misses by kind and the hold buffers are recorded before and after the change.
+     - ``make hold-kinds``, hold buffer counts in runs/
+   * - DR-21
+     - risk
+     - The figures behind the change are not recorded, and early gated branches also hurt functional paths into ungated flops.
+     - The figures are in runs/. The top's tree stage delays each gate branch that runs more than 8 ps ahead of the ungated flops' mean, not of all flops, and the tree report gives arrival by gate.
+     - ``make hold-kinds`` (arrival by gate), runs/ records
+   * - DR-22
+     - fault
+     - A stitch after placement would give r2, on its shorter outline, other scan connections than r1, so its netlist would no longer be r1's.
+     - r2 takes r1's chain order flop for flop and holds the chain ends where r1 placed them.
+     - Sign-off ``[frozen]`` comparison of r2 with r1, ``scripts/pins_compare.tcl``
+   * - DR-23
+     - fault
+     - In functional operation each ``scan_out`` bit follows the chain's last flop while the RTL ties it low, so equivalence and the four-state check could disagree with the RTL there.
+     - Sign-off lists ``scan_out`` as ports that the stitch inserts, and the four-state check runs on the synthesized netlist before the stitch. The interface and integration documents say that ``scan_out`` carries no meaning in functional operation.
+     - Sign-off equivalence, ``make four-state``, doc/integration.rst
+   * - DR-24
+     - risk
+     - The new ports need budgets in both modes, or they stand unconstrained.
+     - Both SDCs of the top give ``scan_in[12:10]`` and ``scan_out[12:10]`` the budgets of the other ``clk`` chains.
+     - Sign-off timing (unconstrained endpoints) in ``func`` and ``shift``
+   * - DR-25
+     - clarification
+     - The plan does not say when the ports enter the RTL or where they stand.
+     - The ports are in the RTL, and the pins stand beside the other scan pins at the south center at the same offsets in both outlines.
+     - ``scripts/pins_compare.tcl`` on the final databases
+   * - DR-26
+     - clarification
+     - The plan does not say why four chains, or what the chain targets are.
+     - The plan gives the reason (four is the fewest within 10% of the slices) and the lengths.
+     - Floorplan check (chain balance), README chain table
+   * - DR-27
+     - clarification
+     - Tester channels and compression are not addressed.
+     - The plan states that the unit has no compression and needs 13 scan inputs and outputs. The integration notes give the chain table.
+     - doc/integration.rst
+   * - DR-28
+     - clarification
+     - The shift simulation must allow unequal lengths and the inversion of each hop (ASAP7 scan flops drive QN).
+     - The shift check takes each chain's length from the stitch report and compares each chain's output after its own length, inverted as the chain's hops require.
+     - ``make scan-shift`` on the routed netlists of both outlines

@@ -321,16 +321,28 @@ verdict chain-balance $problems
 set problems {}
 set nets {}
 set changes 0
+set wire 0
+set longest 0
 dict for {index flops} $chain_flops {
   set previous ""
+  set last_place ""
   foreach flop $flops {
     set net [[[$flop findITerm CLK] getNet] getName]
     dict set nets $net 1
     if {$previous ne "" && $net ne $previous} { incr changes }
     set previous $net
+    set box [$flop getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$last_place ne ""} {
+      set hop [expr {abs([lindex $place 0] - [lindex $last_place 0]) + abs([lindex $place 1] - [lindex $last_place 1])}]
+      set wire [expr {$wire + $hop}]
+      set longest [expr {max($longest, $hop)}]
+    }
+    set last_place $place
   }
 }
 set allowed [expr {[dict size $nets] + 3 * [dict size $chain_flops]}]
+puts [format "scan wire between flops: %.0f um, longest hop %.1f um" [um $wire] [um $longest]]
 puts "clock net changes along the chains: $changes (at most $allowed)"
 if {$changes > $allowed} {
   lappend problems "$changes clock net changes along the chains, over $allowed"
