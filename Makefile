@@ -249,4 +249,6 @@ check-floorplan-bad-chains: $(slice_dir)/5_1_global.odb
 ci-flow: check-floorplan check-floorplan-bad check-floorplan-bad-chains
 
 include scripts/project.mk
+include scripts/signoff.mk
+-include scripts/handoff.mk
 -include flow/route.mk
