@@ -74,3 +74,9 @@ scheme = "qualified"
 from = ["u_core_registers.snapshot_data"]
 to = ["u_apb.groups_copy", "u_apb.points_copy"]
 reason = "the counters' snapshot stays still from the request until its acknowledge returns, and the APB side loads it on the synchronized request"
+
+# Pin order of both levels, committed for integration, against the table
+# that make handoff writes from this outline's final databases
+[[rebuilt]]
+committed = "doc/pin_order_$rev.tsv"
+built = "build/handoff/$rev/pin_order.tsv"
