@@ -149,9 +149,12 @@ foreach term $slice_pins {
 
 # Gated branches
 # The builder leaves some clock gate branches 40 to 50 ps ahead of the
-# rest, and every scan hop from them into a later branch then needs hold
-# buffers. Each gate whose flops run more than 15 ps ahead of the mean of
-# all flops gets BUFx4 delay buffers at its clock input, one a pass.
+# rest, and every path from them into a later branch then needs hold
+# buffers. Against the mean of all flops, which the 1,962 flops of the setup
+# gate pull toward themselves, that gate still ran 27 ps ahead of the
+# ungated flops at FF (r1). So each gate whose flops run more than 8 ps
+# ahead of the ungated flops' mean gets BUFx4 delay buffers at its clock
+# input, one a pass.
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
@@ -161,17 +164,23 @@ foreach inst [$block getInsts] {
     lappend gates $inst [branch_sinks [[$inst findITerm GCLK] getNet]]
   }
 }
+set gated {}
+foreach {gate sinks} $gates {
+  foreach term $sinks { dict set gated [[$term getInst] getName] 1 }
+}
 set registers {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[regexp {^S?DF} [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^S?DF} [get_property $cell ref_name]] && ![dict exists $gated [[sta::sta_to_db_inst $cell] getName]]} {
     lappend registers $pin
   }
 }
-for {set pass 0} {$pass < 6} {incr pass} {
+puts "ungated registers: [llength $registers]"
+for {set pass 0} {$pass < 8} {incr pass} {
   set flop_mean [mean [lmap pin $registers { get_property $pin arrival_max_rise }]]
   set early {}
   foreach {gate sinks} $gates {
-    if {[llength $sinks] && [mean [lmap term $sinks { arrival $term }]] < $flop_mean - 15.0} {
+    if {[llength $sinks] && [mean [lmap term $sinks { arrival $term }]] < $flop_mean - 8.0} {
       lappend early $gate
     }
   }
