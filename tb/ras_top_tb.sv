@@ -1,4 +1,26 @@
 // Self-checking top-level bench of Pompeion-RAS against ras_model_pkg
+
+// State of the white-box probes that tb/ras_top_probes.sv binds into the RTL.
+// The sign-off bench builds without that file, so the probes stay unbound there.
+package ras_probe_pkg;
+
+  // Set once the first core reset has acted, since registers start at random
+  bit checks_enabled = 1'b0;
+
+  // Walk of one buffer in one slice, from its open to the next open
+  typedef struct {
+    int quads;
+    longint first_quad;
+    longint last_quad;
+    int stalls;
+    int swap_stalls;
+  } walk_t;
+
+  bit walker_bound [4] = '{default: 1'b0};
+  walk_t walks [4][$];
+
+endpackage
+
 module ras_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -427,6 +449,7 @@ module ras_top_tb;
   endfunction
 
   function automatic void flush_core();
+    ras_probe_pkg::checks_enabled = 1'b1;
     expected_groups.delete();
     open_group = null;
     accept_blocked = 1'b0;
@@ -479,7 +502,11 @@ module ras_top_tb;
     endcase
   endfunction
 
-  // Pixel words taken
+  // Pixel words taken. In test mode they are kept apart, since the RAMs no
+  // longer follow the model.
+
+  bit test_phase;
+  logic [63:0] test_words [$];
 
   function automatic void take_pixel_word();
     group_record group;
@@ -502,12 +529,17 @@ module ras_top_tb;
       reference = group.reference;
     expected = group.models[reference].word(index);
     matched = 1'b0;
-    foreach (group.models[i]) begin
-      if (group.alive[i]) begin
-        if (group.models[i].word(index) === px_data)
-          matched = 1'b1;
-        else
-          group.alive[i] = 1'b0;
+    if (test_phase) begin
+      test_words.push_back(px_data);
+      matched = 1'b1;
+    end else begin
+      foreach (group.models[i]) begin
+        if (group.alive[i]) begin
+          if (group.models[i].word(index) === px_data)
+            matched = 1'b1;
+          else
+            group.alive[i] = 1'b0;
+        end
       end
     end
     if (!matched) begin
@@ -541,8 +573,6 @@ module ras_top_tb;
   logic [63:0] held_data;
   logic held_last;
   int idle_cycles;
-  bit stall_window;
-  longint stall_cycles;
 
   always @(posedge clk) begin
     realtime now;
@@ -622,10 +652,6 @@ module ras_top_tb;
       end
     end
 
-    // Same-pixel stall count
-    if (stall_window && pt_valid === 1'b1 && pt_ready !== 1'b1)
-      stall_cycles++;
-
     // Progress
     transfer = (pt_valid === 1'b1 && pt_ready === 1'b1) || (px_valid === 1'b1 && px_ready === 1'b1);
     if (transfer || !rst_n)
@@ -646,13 +672,16 @@ module ras_top_tb;
 
   // APB clock monitor
 
+  // In test mode presetn reaches the APB side without its synchronizer.
   always @(posedge pclk) begin
-    if (apb_side_in_reset($realtime)) begin
-      apb_judged = 1'b1;
-      if (apb_pready !== 1'b0)
-        fail("apb_pready is not low while the APB side is in reset");
-    end else if (apb_judged && $isunknown(apb_pready)) begin
-      fail("apb_pready is unknown");
+    if (!test_phase) begin
+      if (apb_side_in_reset($realtime)) begin
+        apb_judged = 1'b1;
+        if (apb_pready !== 1'b0)
+          fail("apb_pready is not low while the APB side is in reset");
+      end else if (apb_judged && $isunknown(apb_pready)) begin
+        fail("apb_pready is unknown");
+      end
     end
   end
 
@@ -1191,17 +1220,27 @@ module ras_top_tb;
     $display("FIGURE steady_end_ns %0.1f", px_last_time[last]);
   endtask
 
-  // Dense overlap: every point of a group is one quad of one slice, so the
-  // slice walks 1,200 cycles a group while resolve needs 1,024. The previous
-  // group's readout therefore ends before the next buffer swap, and no swap
-  // stall can reach the input.
+  // Dense overlap, four groups to each slice in turn. Each group walks six
+  // segments of 200 one-quad points, one for every spacing of same-pixel hits
+  // from 1 to 6, and three 3x3-quad points after the first segment. Those give
+  // the walker 24 more cycles a group than the input has words, so from the
+  // first of them on its FIFO never runs dry and the walker sets the pace. A
+  // group opens on the quads that closed the one before it in the same slice,
+  // and each px_last then comes exactly as many cycles after the one before
+  // as the walker spent on the group: its quads, plus one for every cycle
+  // that it stalled. A group of 1,227 walker cycles also outlasts the 1,024
+  // of resolve, so no swap waits. The first group after an idle spell and the
+  // last of a stream can see px_last a cycle early, so the third group of each
+  // slice, with neighbours in the same slice on both sides, is the one timed.
   task automatic run_dense();
-    int slices [6] = '{3, 3, 0, 1, 2, 2};
+    int slices [16] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3};
     int tail_quads [$];
     int gx;
     int gy;
     int first_ordinal;
-    watchdog_cycles = 40000;
+    int walk_base [4];
+    longint stalls;
+    watchdog_cycles = 60000;
     power_up();
     write_settings(SHAPE_BOX, DEFAULT_SCALE);
 
@@ -1219,12 +1258,14 @@ module ras_top_tb;
     end
     drain();
     first_ordinal = groups_started;
-    for (int group = 0; group < 6; group++) begin
+    for (int slice = 0; slice < 4; slice++)
+      walk_base[slice] = ras_probe_pkg::walks[slice].size();
+    for (int group = 0; group < 16; group++) begin
       int spacings [$];
       int slice;
       bit same_slice;
       slice = slices[group];
-      same_slice = group > 0 && slices[group - 1] == slice;
+      same_slice = group % 4 != 0;
 
       // Same slice and origin: the group opens on the quads that closed the last one
       if (!same_slice) begin
@@ -1257,25 +1298,77 @@ module ras_top_tb;
         end
         for (int i = 0; i < 200; i++)
           push_point(quad_point(gx, gy, quads[i % quads.size()] / 16, quads[i % quads.size()] % 16));
+        if (segment == 0) begin
+          for (int i = 0; i < 3; i++)
+            push_point(tile_point(gx, gy, slice));
+        end
         tail_quads = quads;
       end
       push_end();
     end
-
-    // Steady window from the second group's start to the last group's end
-    wait (groups_started > first_ordinal + 1);
-    stall_window = 1'b1;
-    wait (groups_started == first_ordinal + 6 && open_group == null);
-    stall_window = 1'b0;
     drain();
     check_counters();
-    for (int ordinal = first_ordinal + 2; ordinal < first_ordinal + 6; ordinal++)
-      $display("  dense: group %0d px_last %0d cycles after the previous one", ordinal,
-               px_last_cycle[ordinal] - px_last_cycle[ordinal - 1]);
-    $display("FIGURE same_pixel_stalls %0d", stall_cycles);
-    if (stall_cycles != 0)
-      fail($sformatf("dense: pt_ready was low for %0d cycles of pt_valid in the steady window", stall_cycles));
+
+    // Walker cycles of the third group of each slice against its quads
+    stalls = 0;
+    for (int group = 2; group < 16; group += 4) begin
+      int ordinal;
+      longint spacing;
+      longint quads;
+      ordinal = first_ordinal + group;
+      spacing = px_last_cycle[ordinal] - px_last_cycle[ordinal - 1];
+      quads = group_samples[ordinal] / 4;
+      $display("  dense: group %0d in slice %0d, px_last %0d cycles after the previous one for %0d quads",
+               ordinal, slices[group], spacing, quads);
+      if (spacing != quads)
+        fail($sformatf("dense: slice %0d walked the %0d quads of group %0d in %0d cycles", slices[group], quads, ordinal, spacing));
+      stalls += spacing - quads;
+    end
+    $display("FIGURE same_pixel_stalls %0d", stalls);
+    judge_dense_walks(slices, first_ordinal, walk_base);
   endtask
+
+  // With the white-box probes bound (make -f scripts/bench.mk bench-checks),
+  // every dense group is also judged inside its slice: a stall is a cycle
+  // without a quad after a cycle in which a point token waited at the FIFO
+  // head, and each group's quads must be walked in as many cycles.
+  function automatic void judge_dense_walks(int slices [16], int first_ordinal, int walk_base [4]);
+    longint same_pixel;
+    longint swap;
+    foreach (ras_probe_pkg::walker_bound[slice]) begin
+      if (!ras_probe_pkg::walker_bound[slice])
+        return;
+    end
+    same_pixel = 0;
+    swap = 0;
+    for (int group = 0; group < 16; group++) begin
+      int slice;
+      int index;
+      int quads;
+      longint span;
+      ras_probe_pkg::walk_t walk;
+      slice = slices[group];
+      index = walk_base[slice] + group;
+      quads = group_samples[first_ordinal + group] / 4;
+      if (index >= ras_probe_pkg::walks[slice].size()) begin
+        fail($sformatf("dense: slice %0d opened no buffer for dense group %0d", slice, group));
+        continue;
+      end
+      walk = ras_probe_pkg::walks[slice][index];
+      span = (walk.quads == 0) ? 0 : walk.last_quad - walk.first_quad + 1;
+      $display("  dense probe: group %0d in slice %0d, %0d quads in %0d walker cycles, %0d same-pixel and %0d swap stall cycles",
+               first_ordinal + group, slice, walk.quads, span, walk.stalls, walk.swap_stalls);
+      if (walk.quads != quads)
+        fail($sformatf("dense probe: slice %0d walked %0d quads of group %0d, expected %0d", slice, walk.quads, first_ordinal + group, quads));
+      if (span != walk.quads)
+        fail($sformatf("dense probe: slice %0d took %0d cycles for the %0d quads of group %0d", slice, span, walk.quads, first_ordinal + group));
+      same_pixel += walk.stalls;
+      swap += walk.swap_stalls;
+    end
+    $display("  dense probe: %0d same-pixel and %0d swap stall cycles in the dense slices", same_pixel, swap);
+    if (same_pixel != 0)
+      fail($sformatf("dense probe: the slices stalled %0d cycles with a point waiting", same_pixel));
+  endfunction
 
   // A strict group: settings confirmed before its start, no write until it is accepted
   function automatic void push_strict_group(int points);
@@ -1360,6 +1453,124 @@ module ras_top_tb;
       apb_background = 1'b0;
       core_recover();
     end
+    test_mode_phase();
+  endtask
+
+  // Test mode with scan_en low. Every RAM's read and write enables are held
+  // off, and the synchronized resets are replaced by their pins. A group
+  // waits at px_ready with the output queue full: words 0 to 2 in the output
+  // stages and words 3 to 130 in the queue's 128 RAM words (even words in one
+  // RAM, odd in the other). A few words are then taken in test mode. From the
+  // fourth on, each repeats the one two before it, since both RAMs keep the
+  // last words that they read. The words that resolve writes meanwhile never
+  // reach the RAMs, so once test_mode falls the queue reads words 3 on again
+  // where they should be.
+  task automatic test_mode_phase();
+    int gx;
+    int gy;
+    int held;
+    group_record group;
+    px_mode = PX_LOW;
+    settle();
+
+    // Row 0 lit quad by quad, so that neighbouring words differ
+    gx = random_range(0, 63);
+    gy = random_range(0, 127);
+    push_start(gx, gy);
+    for (int column = 0; column < 32; column++)
+      push_point(lit_quad_point(gx, gy, column, 0));
+    push_point(centered_point(gx, gy));
+    for (int i = 0; i < 8; i++)
+      push_point(random_point(gx, gy, register_scale));
+    push_end();
+    wait_sent();
+    wait (expected_groups.size() == 1 && px_valid === 1'b1);
+    wait_clk(600);
+    group = expected_groups[0];
+    if (group.next_word != 0)
+      fail("test mode: the group does not wait at px_ready");
+
+    // Words through RAMs whose enables are held off
+    test_words.delete();
+    test_phase = 1'b1;
+    #(DRIVE_SKEW);
+    test_mode = 1'b1;
+    px_mode = PX_ALWAYS;
+    wait (test_words.size() >= 8);
+    px_mode = PX_LOW;
+    wait_clk(100);
+    held = test_words.size();
+    for (int index = 0; index < held; index++) begin
+      logic [63:0] expected;
+      expected = (index < 3) ? group.models[0].word(index) : test_words[index - 2];
+      if (test_words[index] !== expected) begin
+        fail($sformatf("test mode: word %0d is %016h, expected %016h", index, test_words[index], expected));
+        break;
+      end
+    end
+
+    // Back in functional mode, word k of the group is taken k-th, after the
+    // three output stages, up to word 130. Words 131 on were written in test
+    // mode, so their RAM words still hold words 3 on, and later words passed
+    // the slices' RAMs in test mode.
+    #(DRIVE_SKEW);
+    test_mode = 1'b0;
+    wait_clk(20);
+    px_mode = PX_ALWAYS;
+    wait (test_words.size() >= held + 131);
+    for (int index = held + 3; index < held + 131; index++) begin
+      int word;
+      word = (index > 130) ? index - 128 : index;
+      if (test_words[index] !== group.models[0].word(word)) begin
+        fail($sformatf("test mode: word %0d taken after test mode is %016h, not word %0d (%016h)",
+                       index, test_words[index], word, group.models[0].word(word)));
+        break;
+      end
+    end
+    wait (expected_groups.size() == 0);
+    $display("  test mode: %0d words taken with the RAMs held off, 128 read back after it", held);
+    test_mode = 1'b1;
+
+    // Resets from their pins
+    @(posedge clk);
+    #(random_phase(clk_period));
+    if (pt_ready !== 1'b1)
+      fail("test mode: pt_ready is low before the core reset");
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    if (pt_ready !== 1'b0)
+      fail("test mode: pt_ready is still high one clk edge after rst_n fell");
+    @(posedge pclk);
+    #(random_phase(PCLK_PERIOD));
+    presetn = 1'b0;
+    #(DRIVE_SKEW);
+    if (apb_pready !== 1'b0)
+      fail("test mode: apb_pready does not fall with presetn");
+    wait_pclk(3);
+    #(random_phase(PCLK_PERIOD));
+    presetn = 1'b1;
+    #(DRIVE_SKEW);
+    if (apb_pready !== 1'b1)
+      fail("test mode: apb_pready does not rise with presetn");
+    wait_pclk(2);
+    #(random_phase(PCLK_PERIOD));
+    presetn = 1'b0;
+
+    // Back to functional mode under both resets, then a clean release
+    wait_pclk(2);
+    test_mode = 1'b0;
+    wait_pclk(4);
+    #(random_phase(PCLK_PERIOD));
+    presetn = 1'b1;
+    core_reset_rise(4);
+    wait_ready();
+    wait_pclk(8);
+    test_phase = 1'b0;
+    settle();
+    strict_group(6);
+    drain();
+    check_counters();
   endtask
 
   // A burst that fills every slice FIFO in turn
@@ -2016,9 +2227,8 @@ module ras_top_tb;
     traffic_depth = 3;
     traffic_noisy = 1'b0;
     hold_previous = 1'b0;
+    test_phase = 1'b0;
     idle_cycles = 0;
-    stall_window = 1'b0;
-    stall_cycles = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
