@@ -93,3 +93,8 @@ against = "mean"
 what = "unread_input"
 names = ["bc_data[13]", "bc_data[25]", "bc_data[29]", "bc_data[30]", "bc_data[37]"]
 reason = "dx and dy are computed modulo 2048, exact within the box; qx0 and qx1 are only compared against 0 and 7"
+
+# A one-cycle same-pixel stall per group, which the input rate hides from pt_ready
+[[fault]]
+patch = "tests/faults/walker_stall_spacing5.patch"
+fails = "bench:run/test=dense"

@@ -80,3 +80,10 @@ reason = "the counters' snapshot stays still from the request until its acknowle
 [[rebuilt]]
 committed = "doc/pin_order_$rev.tsv"
 built = "build/handoff/$rev/pin_order.tsv"
+
+# A receive FIFO overrun, which the white-box occupancy checks report at once
+[[fault]]
+name = "readout_credits_nine"
+patch = "tests/faults/readout_credits_nine.patch"
+command = "make -f scripts/bench.mk bench-checks"
+says = "owed_bound"
