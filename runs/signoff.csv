@@ -4,35 +4,35 @@ ras_slice-r1,bench_same_pixel_stalls,0
 ras_slice-r1,bench_samples_per_cycle,16
 ras_slice-r1,bench_steady_end_ns,13784.5
 ras_slice-r1,bench_steady_start_ns,3312.8
-ras_slice-r1,cell_area_um2,4451.46
+ras_slice-r1,cell_area_um2,4401.47
 ras_slice-r1,core_area_um2,12864.2
 ras_slice-r1,die_area_um2,13363.1
 ras_slice-r1,excepted_endpoints,0
 ras_slice-r1,exceptions,2
-ras_slice-r1,hold_slack_ns,0.002009
+ras_slice-r1,hold_slack_ns,0.012298
 ras_slice-r1,period_ns,0.909
-ras_slice-r1,power_mw,102.34
-ras_slice-r1,setup_slack_ns,0.030331
+ras_slice-r1,power_mw,102.392
+ras_slice-r1,setup_slack_ns,0.031636
 ras_slice-r1,synth_cells,28749
 ras_slice-r1,timed_endpoints,19908
-ras_slice-r1,wire_length_um,154423
+ras_slice-r1,wire_length_um,161618
 ras_slice-r2,bench_cycles,15426
 ras_slice-r2,bench_same_pixel_stalls,0
 ras_slice-r2,bench_samples_per_cycle,16
 ras_slice-r2,bench_steady_end_ns,13784.5
 ras_slice-r2,bench_steady_start_ns,3312.8
-ras_slice-r2,cell_area_um2,4516.56
+ras_slice-r2,cell_area_um2,4361.85
 ras_slice-r2,core_area_um2,11977.9
 ras_slice-r2,die_area_um2,12457.6
 ras_slice-r2,excepted_endpoints,0
 ras_slice-r2,exceptions,2
-ras_slice-r2,hold_slack_ns,0.010694
+ras_slice-r2,hold_slack_ns,0.013124
 ras_slice-r2,period_ns,0.909
-ras_slice-r2,power_mw,102.46
-ras_slice-r2,setup_slack_ns,0.025751
+ras_slice-r2,power_mw,102.405
+ras_slice-r2,setup_slack_ns,0.038281
 ras_slice-r2,synth_cells,28749
 ras_slice-r2,timed_endpoints,19908
-ras_slice-r2,wire_length_um,175611
+ras_slice-r2,wire_length_um,181327
 ras_top-r1,bench_cycles,15426
 ras_top-r1,bench_same_pixel_stalls,0
 ras_top-r1,bench_samples_per_cycle,16
