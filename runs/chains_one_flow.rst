@@ -149,6 +149,11 @@ The e3bfb48 r1 slice passed hold at FF by +2.0 ps (sign-off) on a scan hop from 
 
 After the change the worst hold path at FF of the r1 slice (sign-off, +12.3 ps) runs between two point FIFO entries, ``u_point_fifo/entries[1287]`` to ``entries[1255]``, and no slice endpoint failed hold as a scan hop before repair (0 of 120 misses in r1, 0 of 94 in r2).
 
+Trial top
+---------
+
+Before the slices' views were ready, a trial top (build/ras_top/t1) ran the new RTL through global route against the e3bfb48 r1 slice's views, 4 threads. Its tree stage first compared the gates with the mean of all flops at 15 ps, as before, and then, in the run recorded here, with the ungated flops' mean at 8 ps, which delayed 20 gates over two passes. Before repair it had 419 hold misses at FF (44 scan hops), and the tree repair took 1,832 hold buffers for 1,339 endpoints, against 8,399 for 5,912 in e3bfb48. Global route ended without overflow (13.4% of the resources, against 12.9% in e3bfb48, for the longer scan wires) at +25.6 ps setup at SS and +8.0 ps hold at FF (e3bfb48: +6.3 and +7.9 ps). That decided the tree change for the real builds.
+
 Builds
 ------
 

@@ -331,3 +331,68 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 7,291
      - 49,537
      - r2_route.rst
+   * - 28
+     - ``ras_slice`` r1
+     - RTL 7f64e00, chains in clock order, routed ECO and trim
+     - routed, sign-off PASS
+     - 0
+     - +31.6
+     - 0
+     - +12.3 at FF
+     - 0
+     - 0
+     - 4,401
+     - 30,810
+     - chains_one_flow.rst
+   * - 29
+     - ``ras_slice`` r2
+     - as run 28, r1's chain order
+     - routed, sign-off PASS
+     - 0
+     - +38.3
+     - 0
+     - +13.1 at FF
+     - 0
+     - 0
+     - 4,362
+     - 30,224
+     - chains_one_flow.rst
+   * - 30
+     - ``ras_top`` r1 trial
+     - RTL 7f64e00 with the e3bfb48 slice views, gates balanced to the ungated flops
+     - global route
+     - 0
+     - +25.6
+     - 0
+     - +8.0 at FF
+     - 0
+     - not run
+     - not read
+     - not read
+     - chains_one_flow.rst
+   * - 31
+     - ``ras_top`` r1
+     - RTL 7f64e00, 13 chains in clock order, gates balanced to the ungated flops
+     - routed, sign-off 29 of 30 (levels read the slice's report mid-run)
+     - 0
+     - +35.5
+     - 0
+     - +11.2 at FF
+     - 0
+     - 0
+     - 6,815
+     - 42,922
+     - chains_one_flow.rst
+   * - 32
+     - ``ras_top`` r2
+     - as run 31, r2 slice views, r1's chain order
+     - routed, sign-off repeated
+     - 0
+     - +17.9
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0
+     - not read
+     - 43,274
+     - chains_one_flow.rst
