@@ -250,5 +250,6 @@ ci-flow: check-floorplan check-floorplan-bad check-floorplan-bad-chains
 
 include scripts/project.mk
 include scripts/signoff.mk
+include scripts/bench.mk
 -include scripts/handoff.mk
 -include flow/route.mk

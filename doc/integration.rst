@@ -61,7 +61,7 @@ The hand-off reads the final databases in the level folders ``slice_dir`` and ``
 
 A hand-off of one outline runs eight OpenROAD sessions of 4 threads in sequence, for the three timing views of the top, the SDC of each mode at each level and the pin order table. It took 4 min 31 s to 4 min 56 s for an outline on the databases signed off at commit e3bfb48, on a machine shared with other runs.
 
-``doc/pin_order_r1.tsv`` and ``doc/pin_order_r2.tsv`` are committed for the chip's pin planning. The top's sign-off holds each to the table that ``make handoff`` builds for its outline (``[[rebuilt]]`` in ``signoff/ras_top.toml``), so ``make handoff`` must run before the top's sign-off, and a pin that moves fails it until the table is updated on purpose. The committed tables come from the databases of commit e3bfb48, which have ten scan chains. The 13-chain netlist adds ``scan_in[12:10]`` and ``scan_out[12:10]`` in the south-center row ahead of ``clk`` and ``rst_n``, which move 1.728 um east, so both tables are renewed with ``make pin-order-update`` from its final databases.
+``doc/pin_order_r1.tsv`` and ``doc/pin_order_r2.tsv`` are committed for the chip's pin planning. The top's sign-off holds each to the table that ``make handoff`` builds for its outline (``[[rebuilt]]`` in ``signoff/ras_top.toml``), so ``make handoff`` must run before the top's sign-off, and a pin that moves fails it until the table is updated on purpose. The committed tables come from the final databases of the 13-chain build (RTL and flow of commit 02422b9), in which ``scan_in[12:10]`` and ``scan_out[12:10]`` stand in the south-center row ahead of ``clk`` and ``rst_n``.
 
 Pins
 ----
@@ -73,7 +73,7 @@ Clocks
 
 ``clk`` runs at 1.1 GHz (0.909 ns) and ``pclk`` at 100 MHz, asynchronous to each other. In scan shift both run at 10 ns. The port budgets count from the mean clock arrival at the top's own registers, taken midway between the early and the late arrival with the 5% derates, as the sign-off measures it. The geometry block on the west and the output block on the east must clock their port registers at the same arrival from their own clock pins, when the chip delivers the same edge to all three pins. Any difference between the two arrivals comes out of the port budget.
 
-The table gives the mean arrival from each clock pin. The sharp-edge figures come from the top's timing view sessions, with an ideal edge at the pin, and are the ones to balance to. The figures with ``BUFx4_ASAP7_75t_L`` at the pin are what the sign-off's SDC counts from, which adds the driver's delay and slew. The figures are from the final databases signed off at commit e3bfb48 (r1 top of 22:18 on 2026-12-25, r2 top of 00:57 on 2026-12-26) and will be replaced by those of the 13-chain runs.
+The table gives the mean arrival from each clock pin. The sharp-edge figures come from the top's timing view sessions, with an ideal edge at the pin, and are the ones to balance to. The figures with ``BUFx4_ASAP7_75t_L`` at the pin are what the sign-off's SDC counts from, which adds the driver's delay and slew. The figures are from the hand-offs of the final databases of the 13-chain build (RTL and flow of commit 02422b9), signed off as ``ras_top-r1`` and ``ras_top-r2`` on 2026-12-26.
 
 .. list-table::
    :header-rows: 1
@@ -84,42 +84,42 @@ The table gives the mean arrival from each clock pin. The sharp-edge figures com
      - ``clk``, BUFx4 at the pin (ps)
      - ``pclk``, sharp edge (ps)
      - ``pclk``, BUFx4 at the pin (ps)
-   * - r1 (e3bfb48)
+   * - r1
      - SS
-     - 371.2
-     - 382.3
-     - 68.5
+     - 380.0
+     - 390.7
+     - 68.0
+     - 79.9
+   * - r1
+     - TT
+     - 287.2
+     -
+     - 53.0
+     -
+   * - r1
+     - FF
+     - 235.2
+     - 240.4
+     - 45.2
+     - 50.8
+   * - r2
+     - SS
+     - 395.8
+     - 406.7
+     - 68.9
      - 80.5
-   * - r1 (e3bfb48)
+   * - r2
      - TT
-     - 281.5
+     - 298.5
      -
-     - 53.6
+     - 53.9
      -
-   * - r1 (e3bfb48)
+   * - r2
      - FF
-     - 231.6
-     - 236.9
-     - 45.9
-     - 51.5
-   * - r2 (e3bfb48)
-     - SS
-     - 376.0
-     - 386.5
-     - 68.5
-     - 80.3
-   * - r2 (e3bfb48)
-     - TT
-     - 285.3
-     -
-     - 53.5
-     -
-   * - r2 (e3bfb48)
-     - FF
-     - 235.0
-     - 240.1
-     - 45.8
-     - 51.3
+     - 244.4
+     - 249.6
+     - 46.1
+     - 51.6
 
 ``ras_top/clock_arrival.tsv`` of each hand-off gives the same figures for the databases that it was built from.
 
@@ -204,7 +204,7 @@ The unit has 13 chains and no compression, so a chip that brings every chain out
      - the top's ``pclk`` flops, through the APB registers
      - 134
 
-The lengths are the plan's for the 13-chain netlist, and the scan chain files of each hand-off give them as stitched. The databases of commit e3bfb48 still have ten chains, with the top's 9,742 ``clk`` flops in chain 8 alone.
+The lengths are those of both outlines' final databases, and the scan chain files of each hand-off give the chains as stitched. r2 takes r1's chain order flop for flop.
 
 Outlines
 --------

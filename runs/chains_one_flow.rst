@@ -262,3 +262,54 @@ Flat timing and scan shift
      - 13 chains pass, longest 2,436
 
 The excerpts are runs/r1_flat_scan.txt and runs/r2_flat_scan.txt. The skew of r1 rose from 69.7 ps in e3bfb48 to 84.5 ps at SS, within the limit of 100 ps. Its earliest sink is a flop of the even pixel divider and its latest one of the radius divider.
+
+Sign-off
+--------
+
+Each level ran ``signoff run signoff/<level>.toml -D rev=<rev> --record`` in a clean worktree of a commit of its own (the slices at e0bf918, the tops at d884ed6 with r2's pin table of e22e465), on the databases above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - die (um2)
+   * - ``ras_slice-r1``
+     - 06:11 to 06:56, 3 threads
+     - PASS, 28 checks
+     - +31.6
+     - +12.3
+     - 1.19%
+     - 13,363.1
+   * - ``ras_slice-r2``
+     - 06:39 to 07:25, 3 threads
+     - PASS, 29 checks (``[frozen]`` against r1)
+     - +38.3
+     - +13.1
+     - 1.12%
+     - 12,457.6
+   * - ``ras_top-r1``
+     - 07:47 to 08:37, 6 threads
+     - PASS, 30 checks
+     - +35.5
+     - +11.2
+     - 1.19%
+     - 77,185.5
+   * - ``ras_top-r2``
+     - 07:47 to 08:37, 6 threads
+     - PASS, 31 checks (``[frozen]`` against r1)
+     - +16.3
+     - +9.8
+     - 1.24%
+     - 73,272.9
+
+The outline goals (13,364 and 77,186 um2) hold at both levels. The tops' clock skew at their own registers is 80.4 ps (r1) and 69.1 ps (r2), their port skew 26.9 and 32.3 ps.
+
+Three runs before these did not count. The first slice runs (from 05:41) lost their routing check to the machine's memory limit while both tops routed (OpenROAD ended with signal 9), and were run again in full. The first r1 top run (06:15 to 07:45) passed 29 of its 30 checks and failed ``levels``: it had read the slice's report while the slice's run was being repeated in the same output folder. ``signoff run signoff/ras_top.toml --only levels`` passed once the slice run had ended, and both tops were run again. A second r2 top run was stopped at 07:47 for the same reason.
+
+The own checks passed on both outlines: ``make pins-compare`` (310 top pins, 231 slice pins), ``make four-state``, ``make vt-share VT_STAGE=9_final``, ``make check-floorplan`` and ``check-floorplan-top``, ``make flat-timing`` and ``make scan-shift SCAN_STAGE=9_final``.
+

@@ -373,7 +373,7 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
    * - 31
      - ``ras_top`` r1
      - RTL 7f64e00, 13 chains in clock order, gates balanced to the ungated flops
-     - routed, sign-off 29 of 30 (levels read the slice's report mid-run)
+     - routed, sign-off PASS (second run)
      - 0
      - +35.5
      - 0
@@ -386,13 +386,13 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
    * - 32
      - ``ras_top`` r2
      - as run 31, r2 slice views, r1's chain order
-     - routed, sign-off repeated
+     - routed, sign-off PASS
      - 0
-     - +17.9
+     - +16.3
      - 0
      - +9.8 at FF
      - 0
      - 0
-     - not read
+     - 6,846
      - 43,274
      - chains_one_flow.rst

@@ -38,34 +38,34 @@ ras_top-r1,bench_same_pixel_stalls,0
 ras_top-r1,bench_samples_per_cycle,16
 ras_top-r1,bench_steady_end_ns,13784.5
 ras_top-r1,bench_steady_start_ns,3312.8
-ras_top-r1,cell_area_um2,7390.98
+ras_top-r1,cell_area_um2,6814.6
 ras_top-r1,core_area_um2,75862
 ras_top-r1,die_area_um2,77185.5
 ras_top-r1,excepted_endpoints,344
 ras_top-r1,exceptions,10
-ras_top-r1,hold_slack_ns,0.008563
+ras_top-r1,hold_slack_ns,0.011176
 ras_top-r1,max_delays_ns,0.909
 ras_top-r1,period_ns,0.909
-ras_top-r1,power_mw,468.436
-ras_top-r1,setup_slack_ns,0.004616
-ras_top-r1,synth_cells,36283
-ras_top-r1,timed_endpoints,41156
-ras_top-r1,wire_length_um,259834
+ras_top-r1,power_mw,468.666
+ras_top-r1,setup_slack_ns,0.035522
+ras_top-r1,synth_cells,36261
+ras_top-r1,timed_endpoints,41162
+ras_top-r1,wire_length_um,267789
 ras_top-r2,bench_cycles,15426
 ras_top-r2,bench_same_pixel_stalls,0
 ras_top-r2,bench_samples_per_cycle,16
 ras_top-r2,bench_steady_end_ns,13784.5
 ras_top-r2,bench_steady_start_ns,3312.8
-ras_top-r2,cell_area_um2,7291.06
+ras_top-r2,cell_area_um2,6845.98
 ras_top-r2,core_area_um2,71968.6
 ras_top-r2,die_area_um2,73272.9
 ras_top-r2,excepted_endpoints,344
 ras_top-r2,exceptions,10
-ras_top-r2,hold_slack_ns,0.007275
+ras_top-r2,hold_slack_ns,0.00981
 ras_top-r2,max_delays_ns,0.909
 ras_top-r2,period_ns,0.909
-ras_top-r2,power_mw,469.059
-ras_top-r2,setup_slack_ns,0.029617
-ras_top-r2,synth_cells,36283
-ras_top-r2,timed_endpoints,41156
-ras_top-r2,wire_length_um,317193
+ras_top-r2,power_mw,468.986
+ras_top-r2,setup_slack_ns,0.016341
+ras_top-r2,synth_cells,36261
+ras_top-r2,timed_endpoints,41162
+ras_top-r2,wire_length_um,365475

@@ -29,6 +29,7 @@ step slice-flow make ci-flow FLOW_THREADS="$threads"
 step slice-early signoff run signoff/ras_slice.toml --early build/ras_slice/r1/5_1_global.odb -j "$threads" --out build/signoff/ci_slice_early
 step top-synth make top-synth FLOW_THREADS="$threads"
 step top-early signoff run signoff/ras_top.toml --early build/ras_top/r1/1_synth.v -j "$threads" --out build/signoff/ci_top_early
+step bench-checks make bench-checks FLOW_THREADS="$threads"
 step formal make formal
 step formal-bad make formal-bad
 step four-state make four-state

@@ -4,45 +4,54 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 ![the routed r1 unit: four slices with their banks, and the spine with its queues](runs/r1_unit_final.png)
 
-**Status: both slices signed off on the 13-chain build; the tops' sign-off runs are being repeated.** Both slice runs ended SIGNOFF PASS (`ras_slice-r1`, 28 checks; `ras_slice-r2`, 29 checks with the `[frozen]` comparison against r1). The first run of the r1 top passed 29 of its 30 checks and failed only `levels`, because it read the slice's report while the slice's own run was being repeated in the same folder; `--only levels` passes on the finished slice run. Both top runs were started again at 07:47. runs/signoff.csv holds the new slice rows and, until those runs end, the top rows of commit e3bfb48.** The RTL changed twice for the closure review (commit 3bd73ce, the top's 13 scan chains, and commit 7f64e00, the output queue's skid entry), and all four levels were rebuilt from the RTL and flow of commit 02422b9 (runs/chains_one_flow.rst). Both revisions now run the same stages, scripts and orders, and the revision sets only the outline and r2's use of r1's netlist and chain order. From here on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+**Status: signed off at both levels in both outlines, with 13 balanced scan chains and one flow.** All four sign-off runs of the new build ended SIGNOFF PASS and recorded their figures in runs/signoff.csv: `ras_slice-r1` (28 checks), `ras_slice-r2` (29, with the `[frozen]` comparison against r1), `ras_top-r1` (30) and `ras_top-r2` (31, with `[frozen]`). Flat timing, the routed scan shift through all 13 chains, the four-state check, the SLVT share and the pin comparison pass on both outlines. The RTL changed twice for the closure review (commit 3bd73ce, the top's 13 scan chains, and commit 7f64e00, the output queue's skid entry), and all four levels were rebuilt from the RTL and flow of commit 02422b9 (runs/chains_one_flow.rst). Both revisions now run the same stages, scripts and orders, and the revision sets only the outline and r2's use of r1's netlist and chain order. From here on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and results
 
-Sign-off figures come from the runs that wrote runs/signoff.csv: `ras_slice-r1` (06:11 to 06:56 on 2026-12-26, at commit e0bf918), `ras_slice-r2` (06:39 to 07:25, at e0bf918), `ras_top-r1` (first run 06:15 to 07:45, repeated from 07:47, at d884ed6) and `ras_top-r2` (@T2TIME@, at d884ed6 with its pin table of e22e465). Each ran `signoff run signoff/<level>.toml -D rev=<rev> --record` on the build of commit 02422b9. Flat figures come from `make flat-timing` and `make scan-shift SCAN_STAGE=9_final` on the same databases (runs/r1_flat_scan.txt, runs/r2_flat_scan.txt).
+Sign-off figures come from the runs that wrote runs/signoff.csv: `ras_slice-r1` (06:11 to 06:56 on 2026-12-26, at commit e0bf918), `ras_slice-r2` (06:39 to 07:25, at e0bf918), `ras_top-r1` (07:47 to 08:37, at d884ed6) and `ras_top-r2` (07:47 to 08:37, at d884ed6 with its pin table of e22e465). Each ran `signoff run signoff/<level>.toml -D rev=<rev> --record` on the build of commit 02422b9. Flat figures come from `make flat-timing` and `make scan-shift SCAN_STAGE=9_final` on the same databases (runs/r1_flat_scan.txt, runs/r2_flat_scan.txt).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in every sign-off run |
-| same-pixel stalls, dense overlap | 0 | 0 (counted as `pt_ready` low under `pt_valid`, see open items) | bench `+test=dense` |
-| setup at SS, 0.909 ns | slack at least 0 | r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top @T2SETUP@, flat +17.8 ps | sign-off slack; flat timing |
-| hold at FF | slack at least 0 | r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top @T2HOLD@, flat +9.8 ps | sign-off slack; flat timing |
+| same-pixel stalls, dense overlap | 0 | 0: the dense run is walker-bound, and each slice's third group is spaced from the one before at `px_last` by exactly its quads (1,227 cycles for 1,227 quads); a planted one-cycle stall per group reads 4 and fails the run | bench `+test=dense` (commit 926047f), `[[fault]]` walker_stall_spacing5 |
+| setup at SS, 0.909 ns | slack at least 0 | r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top +16.3 ps, flat +17.8 ps | sign-off slack; flat timing |
+| hold at FF | slack at least 0 | r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top +9.8 ps, flat +9.8 ps | sign-off slack; flat timing |
 | clock to the four slice pins | within 10 ps | r1 170.3 to 176.7 ps (6.4 ps), r2 178.1 to 182.4 ps (4.3 ps) | trim stage log of each top |
 | clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 454.6 ps at SS with the late derate, skew 84.5 ps at SS and 72.9 ps at FF; r2: 474.3 ps, skew 68.4 and 73.1 ps; over 28,298 sinks | `make flat-timing` |
 | SLVT share | at most 28% of cells | r1: slice 25.1%, top 18.0%; r2: slice 25.6%, top 17.8% (routed) | `make vt-share VT_STAGE=9_final` |
 | slice utilization | 50% at the start | 49.4% placed, 52% routed (r1) | floorplan check, final report |
-| outline at RTL freeze | slice 13,364 um2, unit 77,186 um2 | r1 13,363 and 77,186 um2, r2 12,458 and @T2DIE@ um2 | sign-off goal `die_area_um2` |
+| outline at RTL freeze | slice 13,364 um2, unit 77,186 um2 | r1 13,363 and 77,186 um2, r2 12,458 and 73,273 um2 | sign-off goal `die_area_um2` |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | r1: slice 1.19%, top @T1IR@; r2: slice 1.12%, top @T2IR@ | sign-off ir |
+| static IR drop | 1.5% slice, 1.5% top | r1: slice 1.19%, top 1.19%; r2: slice 1.12%, top 1.24% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
 | DRC, LVS | clean | both levels of both outlines clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
-| coverage, mutants | 90%, 85% of 30 and 70% of 20 | as in the sign-off runs (runs/signoff.csv) | sign-off coverage, mutants |
+| coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% with the bench of commit 926047f (93.3% and 85.0% before it) | sign-off coverage, mutants |
 | scan | every flop but synchronizer stages | 13 chains: 8 of 2,291 or 2,292 flops through the slices, four of 2,435 or 2,436 on the top's `clk` flops (chains 8, 10, 11, 12) and 134 on `pclk` (chain 9); the longest is 6% longer than a slice's, and shift simulation passes through all 13 on the routed netlists of both outlines | scan_chains.txt, `make scan-shift` |
 | hold buffers | | top r1 4,798 (e3bfb48: 12,809), r2 5,147 (11,464); slice r1 1,872, r2 1,288 | runs/chains_one_flow.rst |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized, 30,810 routed (r1) | sign-off synth_cells, final report |
-| cells, top | estimate 17,000 (corrected to 37,000) | 36,291 synthesized (10-chain RTL), 42,922 routed (r1) | runs/r1_top_route.rst, vt-share |
+| cells, top | estimate 17,000 (corrected to 37,000) | 36,261 synthesized, 42,922 routed (r1) | sign-off synth_cells, vt-share |
 
 ## Open items and known weaknesses
 
-- The `px_ready` input is the worst setup path of both tops: +35.5 ps at SS in the r1 top's sign-off (e3bfb48: +4.6 ps) and +17.9 ps by our reading of the r2 top. Its skid register left the path in commit 7f64e00, and what is left is one OR gate, the fanout to the 64 data flops and their enable multiplexers (runs/chains_one_flow.rst, port paths).
+- The `px_ready` input is the worst setup path of both tops: +35.5 ps at SS in the r1 top's sign-off (e3bfb48: +4.6 ps) and +16.3 ps in the r2 top's (e3bfb48: +29.6 ps, where the skid register's path read +33.2 ps by our reading). In r2 it lost 15 ps against e3bfb48 by our reading. Its skid register left the path in commit 7f64e00, and what is left is one OR gate, the fanout to the 64 data flops and their enable multiplexers (runs/chains_one_flow.rst, port paths).
 - r2 takes r1's chain order flop for flop, on a placement of its own. Its top has 125.6 mm of scan wire between flops against 33.4 mm in r1, and 94 scan hops failed hold before repair against 49 in r1. A clock order of r2's own would need the `[frozen]` logic comparison to hold across different scan orders, which has not been tried.
 - The top's tree stage delays gated branches that run more than 8 ps ahead of the ungated flops at SS. At FF the receive FIFO entries of slice 2 still arrive up to 20 ps early (r1).
 - The flat skew of r1 rose from 69.7 ps to 84.5 ps at SS (limit 100 ps), between a flop of the even pixel divider and one of the radius divider.
 - The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure.
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
-- Mutant 22, 27, 90, 91 and 101 of the top and 26, 29, 91 and 104 of the slice survived the sign-off runs above, whose bench predates the bench changes of commits 926047f and c8ac27b. Those commits count same-pixel stalls at the walker, add a test-mode phase that catches top mutant 22, put the occupancy checks back in a white-box bench build and plant two faults. The sign-off runs above did not include them.
+- The sign-off runs of this build ran at commits e0bf918 and d884ed6, before the bench changes of commits 926047f and c8ac27b. Those count same-pixel stalls at the walker (the dense run is now walker-bound, about 29,650 cycles), add a test-mode phase to the reset_core run, plant two faults (a one-cycle same-pixel stall, a receive FIFO overrun) and put the occupancy checks back. Their own sign-off runs of lock, design, bench, coverage, mutants, gate simulation and faults passed at both levels (build/signoff/bench4_*), but no full sign-off of a level has run with them yet.
+- The five occupancy assertions are bound into the design from tb/ras_top_probes.sv, which the sign-off bench may not use: its design check rejects a bench that reaches inside the design (`bench/inside`). They run in `make bench-checks`, a white-box build of every bench run with registers started at random, which CI runs, and not in the mutant runs. A planted overflow (nine first readout credits) fails `owed_bound` there.
+- Top mutants 27, 90, 91 and 101 and slice mutants 26, 29, 91 and 104 survive. Each is equivalent at the ports in every mode. Top mutant 22 leaves the odd output RAM's write enable on in test mode, and the test-mode phase of the reset_core run now catches it.
+  - Top 27 inverts bit 2 of the reset stretch counter as it is read. The low three bits then visit their eight values in another order, still carry into bit 3 on every eighth step, and bit 2 has no other load, so the stretched reset is the same in every cycle.
+  - Top 90 loads `settings_hold` on every `pclk` edge instead of only when a transfer starts. The core copies it only in the `clk` cycle in which the synchronized request first arrives, before the next `pclk` edge can change it, or during a core reset, after which the APB side sends the registers again. A group accepted before that transfer is accepted while `PENDING` is high, where the interface leaves old or new values free.
+  - Top 91 and slice 91 read one macro of the buffer that is not accumulating on every accumulate read of the other buffer. A read changes no word, and the readout and the accumulate unit use that macro's read data only after reads of their own.
+  - Top 101 keeps the lane pipeline clock of slice 1 running. The gated registers have no reset and each stage is read only under its valid bit, which runs on the free clock. With the gate, every stage moves whenever any stage is valid, so a valid sample moves exactly as with a free clock, and in shift mode `scan_en` opens the gate anyway.
+  - Slice 26 gives coverage 1 instead of 0 to a sample outside the radius. The weight is coverage times alpha over 256, which is 0 for coverage 1 and any alpha up to 255.
+  - Slice 29 stops the clock of accumulate unit 1 for a sample alone in the sum stage. Only its written1 registers would load then, and they are compared only with a younger sample two or three cycles behind, which keeps the clock running. The write-back comes from the sum registers, which hold.
+  - Slice 104 clears bank A1 behind the readout's pair-1 words instead of its own pair-0 words. Words k and k + 8 of a tile row share a quad address, so every A1 address is still cleared, eight words later, and the buffer is opened again only after it reports empty.
 - The stage records of the Makefile list each stage's own scripts, the scripts that they source, and, for the top, the slice's abstract and timing views, but not the kit or the tools, so a change there alone reruns nothing.
 - The scan shift simulation follows netlist connections, so it cannot see an unrouted net; routing, LVS and parasitics in sign-off do.
-- Two sign-off runs of the slices were stopped by the machine's memory limit (the routing check's OpenROAD ended with signal 9 while both tops routed) and were run again in full. Only the complete runs recorded figures.
+- Two sign-off runs of the slices were stopped by the machine's memory limit (the routing check's OpenROAD ended with signal 9 while both tops routed) and were run again in full. The first r1 top run then failed `levels` alone, since it had read the slice's report while that rerun was under way in the same folder, and both tops were run again once the slices had passed. Only complete passing runs recorded figures.
 
 ## Building and testing
 
@@ -73,6 +82,7 @@ The `signoff` command does not trace scan chains, time the assembled unit flat, 
 - `scripts/four_state.sh`: a four-state simulation in Icarus of the synthesized unit, in which no control output may be unknown after reset.
 - `scripts/vt_share.tcl`: the SLVT share of the cells of each level.
 - `scripts/floorplan_check.tcl`: utilization, pin sides, macro orientation, routing layers and the chains of a placed level. Every chain must open and close within 20 um of its pins, the chains of one clock must differ by one flop at most, and the clock net may change along the chains only once a gate group and three times a chain. It also reports the scan wire between flops and the longest hop.
+- `scripts/bench_checks.sh` (`make bench-checks`): every bench run with the walker probe and the five occupancy assertions of tb/ras_top_probes.sv bound into the RTL and registers started at random.
 - `scripts/pins_compare.tcl`: the west, east and south pins of r1 and r2 against each other at both levels (310 top pins and 231 slice pins on the final databases of commit 02422b9).
 
 The SDC sets no limit on clock slew, so no own clock slew check applies.
