@@ -1,29 +1,98 @@
 # Both outlines from the checkout to GDS, their sign-off and our own checks
+#
+# The steps below form one graph that make runs with SIGNOFF_JOBS jobs and
+# --keep-going, so that a failed step stops only the steps behind it. Each
+# step is one make of one outline (REV), run with -j1, so that the stages of
+# a level never run side by side. r2 starts from r1's netlist and chain order
+# (the r1 global placement of each level) and is held to r1's final database
+# by its [frozen] table, so its steps wait for those. The own checks of the
+# two outlines share their output folders and run one outline after the
+# other.
 
-.PHONY: signoff signoff-outline
+.PHONY: signoff signoff-steps
 SIGNOFF_OUT ?= build/signoff/make
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+SLICE_SIGNOFF_THREADS ?= 3
+TOP_SIGNOFF_THREADS ?= 6
 
-# Each step stops the target on its first failure. The top's sign-off
-# holds the committed pin order to the hand-off's, so the views come first. signoff run ends with
-# exit 0 on SIGNOFF OPEN and PARTIAL too, so its verdict line is read.
-signoff_run = signoff run signoff/$(1).toml -D rev=$(REV) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/$(1)_$(REV) \
-	> $(SIGNOFF_OUT)/$(1)_$(REV).log 2>&1; tail -1 $(SIGNOFF_OUT)/$(1)_$(REV).log; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(1)_$(REV).log
+# signoff run ends with exit 0 on SIGNOFF OPEN and PARTIAL too, so its
+# verdict line is read. Arguments: level, outline, cores.
+signoff_run = signoff run signoff/$(1).toml -D rev=$(2) $(SIGNOFF_FLAGS) -j $(3) --out $(SIGNOFF_OUT)/$(1)_$(2) \
+	> $(SIGNOFF_OUT)/$(1)_$(2).log 2>&1; tail -1 $(SIGNOFF_OUT)/$(1)_$(2).log; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(1)_$(2).log
+
+outline_make = $(MAKE) --no-print-directory -j1 REV=$(1)
+
+# The own checks of one outline. Arguments: outline.
+define own_checks
+	$(call outline_make,$(1)) check-floorplan check-floorplan-top
+	$(call outline_make,$(1)) flat-timing FLAT_OUT=build/flat/$(1)
+	$(call outline_make,$(1)) scan-shift SCAN_STAGE=9_final
+	$(call outline_make,$(1)) four-state
+	$(call outline_make,$(1)) vt-share VT_STAGE=9_final
+endef
 
 signoff:
-	$(MAKE) --no-print-directory signoff-outline REV=r1
-	$(MAKE) --no-print-directory signoff-outline REV=r2
-	$(MAKE) --no-print-directory pins-compare
+	mkdir -p $(SIGNOFF_OUT)
+	date -u +"make signoff: start %Y-%m-%d %H:%M:%S" | tee $(SIGNOFF_OUT)/times.txt
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-steps
+	date -u +"make signoff: end %Y-%m-%d %H:%M:%S" | tee -a $(SIGNOFF_OUT)/times.txt
 	@echo "make signoff: both outlines passed"
 
-signoff-outline:
-	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory slice-gds slice-views slice-summary top-gds top-summary
-	$(call signoff_run,ras_slice)
-	$(MAKE) --no-print-directory handoff
-	$(call signoff_run,ras_top)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-top
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat/$(REV)
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=9_final
-	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory vt-share VT_STAGE=9_final
+signoff-steps: so-checks-r1 so-checks-r2
+	$(MAKE) --no-print-directory -j1 pins-compare
+
+.PHONY: so-slice-global-r1 so-slice-r1 so-slice-r2 so-top-global-r1 so-top-r1 so-top-r2 \
+	so-sign-slice-r1 so-sign-slice-r2 so-handoff-r1 so-handoff-r2 so-sign-top-r1 so-sign-top-r2 \
+	so-checks-r1 so-checks-r2
+
+stamp = date -u +"%H:%M:%S $@" >> $(SIGNOFF_OUT)/times.txt
+
+so-slice-global-r1:
+	$(call outline_make,r1) slice-global
+	$(stamp)
+so-slice-r1: so-slice-global-r1
+	$(call outline_make,r1) slice-gds slice-views slice-summary
+	$(stamp)
+so-slice-r2: so-slice-global-r1
+	$(call outline_make,r2) slice-gds slice-views slice-summary
+	$(stamp)
+so-top-global-r1: so-slice-r1
+	$(call outline_make,r1) top-global
+	$(stamp)
+so-top-r1: so-top-global-r1
+	$(call outline_make,r1) top-gds top-summary
+	$(stamp)
+so-top-r2: so-slice-r2 so-top-global-r1
+	$(call outline_make,r2) top-gds top-summary
+	$(stamp)
+
+so-sign-slice-r1: so-slice-r1
+	$(call signoff_run,ras_slice,r1,$(SLICE_SIGNOFF_THREADS))
+	$(stamp)
+so-sign-slice-r2: so-slice-r2 so-slice-r1
+	$(call signoff_run,ras_slice,r2,$(SLICE_SIGNOFF_THREADS))
+	$(stamp)
+
+# The top's sign-off holds the committed pin order to the hand-off's, and its
+# levels check reads the slice's sign-off report.
+so-handoff-r1: so-top-r1
+	$(call outline_make,r1) handoff
+	$(stamp)
+so-handoff-r2: so-top-r2
+	$(call outline_make,r2) handoff
+	$(stamp)
+so-sign-top-r1: so-handoff-r1 so-sign-slice-r1
+	$(call signoff_run,ras_top,r1,$(TOP_SIGNOFF_THREADS))
+	$(stamp)
+so-sign-top-r2: so-handoff-r2 so-sign-slice-r2 so-top-r1
+	$(call signoff_run,ras_top,r2,$(TOP_SIGNOFF_THREADS))
+	$(stamp)
+
+so-checks-r1: so-sign-top-r1
+	$(call own_checks,r1)
+	$(stamp)
+so-checks-r2: so-sign-top-r2 so-checks-r1
+	$(call own_checks,r2)
+	$(stamp)

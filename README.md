@@ -62,7 +62,7 @@ The project's sign-off is the installed `signoff` command, which the project nee
 | `make ci` | the test command: function checks, coverage and mutants at both levels, the slice flow through global placement with the floorplan check, early sign-off of both levels, the forwarding proof and the four-state check |
 | `make slice-place`, `make top-place` | synthesis, floorplan, grid, scan and placement of a level |
 | `make slice-gds slice-views`, `make top-gds` | clock tree, routing, routed ECO and trim, fill, GDS and, for the slice, its abstract and timing views |
-| `make signoff` | both outlines to GDS, the four sign-off runs and our own checks, stopping at the first failure |
+| `make signoff` | both outlines to GDS, the four sign-off runs and our own checks, as one graph of steps run side by side (`SIGNOFF_JOBS`, default 4); a failed step stops the steps behind it, and the target fails |
 | `make handoff`, `make pin-order-update` | the hand-off views of one outline in build/handoff/, and the committed pin order table (doc/integration.rst) |
 | `make bench` | the top-level bench on the RTL |
 | `make flat-timing` | flat timing, clock insertion and skew of the assembled unit at SS and FF in both modes |
