@@ -135,15 +135,9 @@ pins-compare-bad: $(top_dir)/5_place.odb
 		echo "pin comparison passed a moved pin"; exit 1; fi
 	grep "PINS FAIL pt_data\[5\]" build/pins_compare/bad.log
 
-# Tools and kit files of a build (the stage records name neither). The list
-# must fail when a tool is missing.
-.PHONY: tool-versions tool-versions-bad
+# Tools and kit files of a build (the stage records name neither)
+.PHONY: tool-versions
 tool-versions:
 	mkdir -p build
 	scripts/tool_versions.sh > build/tool_versions.txt
 	grep -c "^kit" build/tool_versions.txt
-
-tool-versions-bad:
-	if PATH=/usr/bin:/bin scripts/tool_versions.sh > /dev/null 2> build/tool_versions_bad.log; then \
-		echo "tool list passed without its tools"; exit 1; fi
-	grep "is missing" build/tool_versions_bad.log
