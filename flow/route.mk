@@ -169,13 +169,15 @@ $(top_dir)/9_final.png: $(top_dir)/9_final.png.inputs
 # The unit with each slice's own cells and banks, and no power grid. No
 # prerequisites, so that a picture never rebuilds a stage.
 .PHONY: unit-picture
+UNIT_PICTURE ?= $(top_dir)/unit.png
+UNIT_PICTURE_SIZE ?= 1400 560
 unit-picture:
 	test -f $(top_dir)/9_final.odb
 	test -f $(slice_dir)/9_final.odb
 	PICTURE_DB=$(top_dir)/9_final.odb SLICE_DB=$(slice_dir)/9_final.odb PICTURE_BOXES=$(top_dir)/unit.boxes \
 		$(OPENROAD) flow/scripts/unit_picture.tcl > $(top_dir)/logs/unit_picture.log
-	klayout -zz -rd boxes_file=$(top_dir)/unit.boxes -rd png_file=$(top_dir)/unit.png -rd width=1400 -rd height=560 \
-		-r flow/scripts/picture.py
+	klayout -zz -rd boxes_file=$(top_dir)/unit.boxes -rd png_file=$(UNIT_PICTURE) -rd width=$(word 1,$(UNIT_PICTURE_SIZE)) \
+		-rd height=$(word 2,$(UNIT_PICTURE_SIZE)) -r flow/scripts/picture.py
 
 $(top_dir)/9_final.summary.inputs: $(top_dir)/9_final.odb
 $(top_dir)/9_final.summary: $(top_dir)/9_final.summary.inputs
