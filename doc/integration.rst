@@ -59,7 +59,7 @@ The hand-off reads the final databases in the level folders ``slice_dir`` and ``
    * - ``make pin-order-update REV=r1``
      - the same, then copied over ``doc/pin_order_r1.tsv``
 
-A hand-off of one outline runs eight OpenROAD sessions of 4 threads in sequence, for the three timing views of the top, the SDC of each mode at each level and the pin order table. It took 4 min 31 s to 4 min 56 s for an outline on the databases signed off at commit e3bfb48, on a machine shared with other runs.
+A hand-off of one outline runs eight OpenROAD sessions in sequence, for the three timing views of the top, the SDC of each mode at each level and the pin order table. In the release run it took 4 min 16 s for r1 and 4 min 18 s for r2, at 7 threads beside other runs.
 
 ``doc/pin_order_r1.tsv`` and ``doc/pin_order_r2.tsv`` are committed for the chip's pin planning. The top's sign-off holds each to the table that ``make handoff`` builds for its outline (``[[rebuilt]]`` in ``signoff/ras_top.toml``), so ``make handoff`` must run before the top's sign-off, and a pin that moves fails it until the table is updated on purpose. The committed tables come from the final databases of the 13-chain build (RTL and flow of commit 02422b9), in which ``scan_in[12:10]`` and ``scan_out[12:10]`` stand in the south-center row ahead of ``clk`` and ``rst_n``.
 
@@ -73,7 +73,7 @@ Clocks
 
 ``clk`` runs at 1.1 GHz (0.909 ns) and ``pclk`` at 100 MHz, asynchronous to each other. In scan shift both run at 10 ns. The port budgets count from the mean clock arrival at the top's own registers, taken midway between the early and the late arrival with the 5% derates, as the sign-off measures it. The geometry block on the west and the output block on the east must clock their port registers at the same arrival from their own clock pins, when the chip delivers the same edge to all three pins. Any difference between the two arrivals comes out of the port budget.
 
-The table gives the mean arrival from each clock pin. The sharp-edge figures come from the top's timing view sessions, with an ideal edge at the pin, and are the ones to balance to. The figures with ``BUFx4_ASAP7_75t_L`` at the pin are what the sign-off's SDC counts from, which adds the driver's delay and slew. The figures are from the hand-offs of the final databases of the 13-chain build (RTL and flow of commit 02422b9), signed off as ``ras_top-r1`` and ``ras_top-r2`` on 2026-12-26.
+The table gives the mean arrival from each clock pin. The sharp-edge figures come from the top's timing view sessions, with an ideal edge at the pin, and are the ones to balance to. The figures with ``BUFx4_ASAP7_75t_L`` at the pin are what the sign-off's SDC counts from, which adds the driver's delay and slew. The figures are from the hand-offs of release 1.0, which the release run (``make signoff`` of commit 728822d, runs/release_1_0.rst) built from databases identical to those of the 13-chain build of commit 02422b9.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ The lengths are those of both outlines' final databases, and the scan chain file
 Outlines
 --------
 
-r2 gives up a strip of 5% of the height along the north edge of the top, and every slice gives up the same height along its own north edge. The sizes below are those of the abstracts of the e3bfb48 databases.
+r2 gives up a strip of 5% of the height along the north edge of the top, and every slice gives up the same height along its own north edge. The sizes below are those of the release 1.0 abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ r2 gives up a strip of 5% of the height along the north edge of the top, and eve
 Power
 -----
 
-The unit has one VDD and one VSS. Its supply pins are the M9 straps of its mesh, where the chip grid joins it. In the e3bfb48 abstracts they are 1.6 um wide, 42 for each net at a pitch of 10.8 um, across the full height. M8 and M9 carry power only, and signals route up to M7. The static drop budget is 3% of the supply, shared as 1.5% for the top and 1.5% inside each slice, with 5 mW per SRAM macro as the estimate.
+The unit has one VDD and one VSS. Its supply pins are the M9 straps of its mesh, where the chip grid joins it. In the release 1.0 abstracts they are 1.6 um wide, 42 for each net at a pitch of 10.8 um, across the full height. M8 and M9 carry power only, and signals route up to M7. The static drop budget is 3% of the supply, shared as 1.5% for the top and 1.5% inside each slice, with 5 mW per SRAM macro as the estimate.
 
 Checks for the receiving team
 -----------------------------
