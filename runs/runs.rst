@@ -396,3 +396,55 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 6,846
      - 43,274
      - chains_one_flow.rst
+   * - 33
+     - ``ras_slice`` r1
+     - release run of 728822d (RTL 7f64e00), clean checkout
+     - routed, sign-off PASS with --release
+     - 0
+     - +31.6
+     - 0
+     - +12.3 at FF
+     - 0
+     - 0
+     - 4,401
+     - 30,810
+     - release_1_0.rst
+   * - 34
+     - ``ras_slice`` r2
+     - as run 33, r1's chain order
+     - routed, sign-off PASS with --release
+     - 0
+     - +38.3
+     - 0
+     - +13.1 at FF
+     - 0
+     - 0
+     - 4,362
+     - 30,224
+     - release_1_0.rst
+   * - 35
+     - ``ras_top`` r1
+     - as run 33
+     - routed, sign-off PASS with --release
+     - 0
+     - +35.5
+     - 0
+     - +11.2 at FF
+     - 0
+     - 0
+     - 6,815
+     - 42,922
+     - release_1_0.rst
+   * - 36
+     - ``ras_top`` r2
+     - as run 33, r2 slice views, r1's chain order
+     - routed, sign-off PASS with --release
+     - 0
+     - +16.3
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0
+     - 6,846
+     - 43,274
+     - release_1_0.rst

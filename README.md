@@ -2,21 +2,21 @@
 
 Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization GPU, built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). It takes a stream of points, computes each point's screen footprint, and splats it with Gaussian or box coverage into 64x32-pixel groups, 16 samples a cycle. Four placements of one hardened raster slice (`ras_slice`) accumulate one 16x32-pixel tile each, and the shared top (`ras_top`) holds the point queue, setup, broadcast, resolve and output queue along a spine on the south edge. The unit has about 152,000 cells (28,800 in each slice and 36,800 at the top) and 36 SRAM macros, and ships in two outlines (r1, and r2 with 5% less height).
 
-![the routed r1 unit: four slices with their banks, and the spine with its queues](runs/r1_unit_final.png)
+![the routed r1 unit: four slices with their banks, and the spine with its queues](runs/r1_unit_small.png)
 
-**Status: signed off at both levels in both outlines, with 13 balanced scan chains and one flow.** All four sign-off runs of the new build ended SIGNOFF PASS and recorded their figures in runs/signoff.csv: `ras_slice-r1` (28 checks), `ras_slice-r2` (29, with the `[frozen]` comparison against r1), `ras_top-r1` (30) and `ras_top-r2` (31, with `[frozen]`). Flat timing, the routed scan shift through all 13 chains, the four-state check, the SLVT share and the pin comparison pass on both outlines. The RTL changed twice for the closure review (commit 3bd73ce, the top's 13 scan chains, and commit 7f64e00, the output queue's skid entry), and all four levels were rebuilt from the RTL and flow of commit 02422b9 (runs/chains_one_flow.rst). Both revisions now run the same stages, scripts and orders, and the revision sets only the outline and r2's use of r1's netlist and chain order. From here on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+**Release 1.0: signed off at both levels of both outlines.** One `make signoff` run of a clean checkout (commit 728822d, build folder empty at the start) rebuilt all four levels to GDS and ended SIGNOFF PASS in all four sign-off runs with `--release`, and every own check passed (see Release 1.0 below).
 
 ## Targets and results
 
-Sign-off figures come from the runs that wrote runs/signoff.csv: `ras_slice-r1` (06:11 to 06:56 on 2026-12-26, at commit e0bf918), `ras_slice-r2` (06:39 to 07:25, at e0bf918), `ras_top-r1` (07:47 to 08:37, at d884ed6) and `ras_top-r2` (07:47 to 08:37, at d884ed6 with its pin table of e22e465). Each ran `signoff run signoff/<level>.toml -D rev=<rev> --record` on the build of commit 02422b9. Flat figures come from `make flat-timing` and `make scan-shift SCAN_STAGE=9_final` on the same databases (runs/r1_flat_scan.txt, runs/r2_flat_scan.txt).
+The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 728822d, from 09:52 to 15:02 on 2026-12-26 (runs/release_1_0.rst). Each figure below comes from it, by the sign-off run or own check named. Its four databases are identical, byte for byte, to those of the build of commit 02422b9 (runs/chains_one_flow.rst), so figures taken from that build's logs hold for the release too.
 
-| target | limit | measured | source |
+| target | limit | measured | run (release run of 728822d) |
 |---|---|---|---|
-| throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in every sign-off run |
-| same-pixel stalls, dense overlap | 0 | 0: the dense run is walker-bound, and each slice's third group is spaced from the one before at `px_last` by exactly its quads (1,227 cycles for 1,227 quads); a planted one-cycle stall per group reads 4 and fails the run | bench `+test=dense` (commit 926047f), `[[fault]]` walker_stall_spacing5 |
-| setup at SS, 0.909 ns | slack at least 0 | r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top +16.3 ps, flat +17.8 ps | sign-off slack; flat timing |
-| hold at FF | slack at least 0 | r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top +9.8 ps, flat +9.8 ps | sign-off slack; flat timing |
-| clock to the four slice pins | within 10 ps | r1 170.3 to 176.7 ps (6.4 ps), r2 178.1 to 182.4 ps (4.3 ps) | trim stage log of each top |
+| throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in all four sign-offs |
+| same-pixel stalls, dense overlap | 0 | 0: the dense run is walker-bound, and each slice's third group is spaced from the one before at `px_last` by exactly its quads (1,227 cycles for 1,227 quads); a planted one-cycle stall per group reads 4 and fails the run | bench `+test=dense` and `[[fault]]` walker_stall_spacing5, `ras_slice-r1` and `-r2` |
+| setup at SS, 0.909 ns | slack at least 0 | r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top +16.3 ps, flat +17.8 ps | sign-off slack of each level; `make flat-timing` |
+| hold at FF | slack at least 0 | r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top +9.8 ps, flat +9.8 ps | sign-off slack of each level; `make flat-timing` |
+| clock to the four slice pins | within 10 ps | r1 170.3 to 176.7 ps (6.4 ps), r2 178.1 to 182.4 ps (4.3 ps) | trim stage log of each top (8_3_trim.log) |
 | clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 454.6 ps at SS with the late derate, skew 84.5 ps at SS and 72.9 ps at FF; r2: 474.3 ps, skew 68.4 and 73.1 ps; over 28,298 sinks | `make flat-timing` |
 | SLVT share | at most 28% of cells | r1: slice 25.1%, top 18.0%; r2: slice 25.6%, top 17.8% (routed) | `make vt-share VT_STAGE=9_final` |
 | slice utilization | 50% at the start | 49.4% placed, 52% routed (r1) | floorplan check, final report |
@@ -25,11 +25,29 @@ Sign-off figures come from the runs that wrote runs/signoff.csv: `ras_slice-r1` 
 | static IR drop | 1.5% slice, 1.5% top | r1: slice 1.19%, top 1.19%; r2: slice 1.12%, top 1.24% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
 | DRC, LVS | clean | both levels of both outlines clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
-| coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% with the bench of commit 926047f (93.3% and 85.0% before it) | sign-off coverage, mutants |
-| scan | every flop but synchronizer stages | 13 chains: 8 of 2,291 or 2,292 flops through the slices, four of 2,435 or 2,436 on the top's `clk` flops (chains 8, 10, 11, 12) and 134 on `pclk` (chain 9); the longest is 6% longer than a slice's, and shift simulation passes through all 13 on the routed netlists of both outlines | scan_chains.txt, `make scan-shift` |
-| hold buffers | | top r1 4,798 (e3bfb48: 12,809), r2 5,147 (11,464); slice r1 1,872, r2 1,288 | runs/chains_one_flow.rst |
+| coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% | sign-off coverage, mutants (`ras_slice-r1`, `ras_top-r1`) |
+| scan | every flop but synchronizer stages | 13 chains: 8 of 2,291 or 2,292 flops through the slices, four of 2,435 or 2,436 on the top's `clk` flops (chains 8, 10, 11, 12) and 134 on `pclk` (chain 9); shift simulation passes through all 13 on the routed netlists of both outlines | `make scan-shift SCAN_STAGE=9_final` |
+| hold buffers | | top r1 4,798, r2 5,147; slice r1 1,872, r2 1,288 | stage logs, counted in runs/chains_one_flow.rst |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized, 30,810 routed (r1) | sign-off synth_cells, final report |
 | cells, top | estimate 17,000 (corrected to 37,000) | 36,261 synthesized, 42,922 routed (r1) | sign-off synth_cells, vt-share |
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its design, flow and sign-off configuration are those of commit 728822d, which the release run built and signed off, and the commits after it add only records and documents.
+
+| run | verdict | checks | figures |
+|---|---|---|---|
+| `ras_slice-r1` | SIGNOFF PASS | 30 passed | setup +31.6 ps, hold +12.3 ps, IR 1.19% |
+| `ras_slice-r2` | SIGNOFF PASS | 31 passed, with `[frozen]` against r1 | setup +38.3 ps, hold +13.1 ps, IR 1.12% |
+| `ras_top-r1` | SIGNOFF PASS | 32 passed | setup +35.5 ps, hold +11.2 ps, IR 1.19% |
+| `ras_top-r2` | SIGNOFF PASS | 33 passed, with `[frozen]` against r1 | setup +16.3 ps, hold +9.8 ps, IR 1.24% |
+| own checks, r1 and r2 | pass | floorplan check of both levels, flat timing, routed scan shift, four-state, SLVT share, pin comparison (310 top pins, 231 slice pins) | as in the table above |
+
+The run took 5 h 9 min on 15 cores, with the two outlines side by side (runs/release_1_0.rst has the times of each step). Each sign-off run's record check compared its figures with runs/signoff.csv and passed, so the file stands as committed. runs/tool_versions.txt lists the tools and the sha256 of every kit file on the machine that ran it (`make tool-versions`).
+
+The hand-off of each outline is built by `make handoff REV=r1` and `REV=r2` into build/handoff/r1/ and r2/ and was built in the release run. For the unit and for the slice it holds the GDS, the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF for each corner, the SDC of both modes, the scan chains and scan order, the clock arrival table and the pin order table, with `SHA256SUMS` and the commit in `sources.txt`. doc/integration.rst describes the views, the clock latency that the neighbors balance to, the port budgets, the resets and what the receiving team must check, and doc/pin_order_r1.tsv and doc/pin_order_r2.tsv are the committed pin order tables.
+
+Closed for this release: function and throughput at both levels, same-pixel stalls measured at the walker, the occupancy assertions in a white-box bench, the surviving mutants read and argued, r2 held to r1 by `[frozen]` at both levels, the hand-off views, and one `make signoff` of a clean checkout. Open: the weaknesses listed below, none of which fails a check or a target.
 
 ## Open items and known weaknesses
 
@@ -39,7 +57,6 @@ Sign-off figures come from the runs that wrote runs/signoff.csv: `ras_slice-r1` 
 - The flat skew of r1 rose from 69.7 ps to 84.5 ps at SS (limit 100 ps), between a flop of the even pixel divider and one of the radius divider.
 - The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure.
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
-- The sign-off runs of this build ran at commits e0bf918 and d884ed6, before the bench changes of commits 926047f and c8ac27b. Those count same-pixel stalls at the walker (the dense run is now walker-bound, about 29,650 cycles), add a test-mode phase to the reset_core run, plant two faults (a one-cycle same-pixel stall, a receive FIFO overrun) and put the occupancy checks back. Their own sign-off runs of lock, design, bench, coverage, mutants, gate simulation and faults passed at both levels (build/signoff/bench4_*), but no full sign-off of a level has run with them yet.
 - The five occupancy assertions are bound into the design from tb/ras_top_probes.sv, which the sign-off bench may not use: its design check rejects a bench that reaches inside the design (`bench/inside`). They run in `make bench-checks`, a white-box build of every bench run with registers started at random, which CI runs, and not in the mutant runs. A planted overflow (nine first readout credits) fails `owed_bound` there.
 - Top mutants 27, 90, 91 and 101 and slice mutants 26, 29, 91 and 104 survive. Each is equivalent at the ports in every mode. Top mutant 22 leaves the odd output RAM's write enable on in test mode, and the test-mode phase of the reset_core run now catches it.
   - Top 27 inverts bit 2 of the reset stretch counter as it is read. The low three bits then visit their eight values in another order, still carry into bit 3 on every eighth step, and bit 2 has no other load, so the stretched reset is the same in every cycle.
@@ -49,9 +66,9 @@ Sign-off figures come from the runs that wrote runs/signoff.csv: `ras_slice-r1` 
   - Slice 26 gives coverage 1 instead of 0 to a sample outside the radius. The weight is coverage times alpha over 256, which is 0 for coverage 1 and any alpha up to 255.
   - Slice 29 stops the clock of accumulate unit 1 for a sample alone in the sum stage. Only its written1 registers would load then, and they are compared only with a younger sample two or three cycles behind, which keeps the clock running. The write-back comes from the sum registers, which hold.
   - Slice 104 clears bank A1 behind the readout's pair-1 words instead of its own pair-0 words. Words k and k + 8 of a tile row share a quad address, so every A1 address is still cleared, eight words later, and the buffer is opened again only after it reports empty.
-- The stage records of the Makefile list each stage's own scripts, the scripts that they source, and, for the top, the slice's abstract and timing views, but not the kit or the tools, so a change there alone reruns nothing.
+- The stage records of the Makefile list each stage's own scripts, the scripts that they source, and, for the top, the slice's abstract and timing views, but not the kit or the tools, so a change there alone reruns nothing. `make tool-versions` lists the tool versions and the sha256 of every kit file of a build instead (runs/tool_versions.txt for the release run).
 - The scan shift simulation follows netlist connections, so it cannot see an unrouted net; routing, LVS and parasitics in sign-off do.
-- Two sign-off runs of the slices were stopped by the machine's memory limit (the routing check's OpenROAD ended with signal 9 while both tops routed) and were run again in full. The first r1 top run then failed `levels` alone, since it had read the slice's report while that rerun was under way in the same folder, and both tops were run again once the slices had passed. Only complete passing runs recorded figures.
+- The release run had two top detailed routes and two slice sign-offs at a time, close to the machine's 47 GB of memory (runs/release_1_0.rst). In an earlier build, two slice sign-off runs beside two top routes were stopped by the memory limit and had to be run again.
 
 ## Building and testing
 
@@ -69,6 +86,7 @@ The project's sign-off is the installed `signoff` command, which the project nee
 | `make scan-shift SCAN_STAGE=9_final` | a shift through every chain of the routed, assembled netlist |
 | `make four-state`, `make vt-share` | the four-state check and the SLVT share |
 | `make hold-kinds`, `make port-slack`, `make unit-picture` | hold misses by kind and clock arrival by gate before repair, the port paths at both ends of the spine, and the picture above |
+| `make tool-versions` | the versions of the tools and the sha256 of every kit file, in build/tool_versions.txt |
 | `make adopt-inputs` | takes an existing build folder as built from the present inputs |
 
 Every own check has a `-bad` target that shows it failing on a bad input. `REV=r2` selects the second outline. Stages rerun when the content of their inputs or their command changes, not when only the dates do. Each output keeps a record of its inputs beside it (`<output>.inputs`), and `make adopt-inputs` takes an existing build folder as current when it is first used without records. CI (`.ci/run`) installs what it uses and calls `make ci`.
@@ -101,4 +119,4 @@ The SDC sets no limit on clock slew, so no own clock slew check applies.
 | scripts/, tests/ | own checks, CI steps, and the bad inputs that the checks must reject |
 | runs/ | the run table and the records of the runs that decided something |
 
-runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`, `ras_top-r2`). The sign-off runs of this build ran in clean worktrees of the commits named above, so that no uncommitted file entered them, and their row sets were copied into runs/signoff.csv. runs/r1_flat_scan.txt and runs/r2_flat_scan.txt are written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`.
+runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`, `ras_top-r2`). Its rows come from the sign-off runs of the 02422b9 build, which ran in clean worktrees so that no uncommitted file entered them, and the record check of every release sign-off passed against them. runs/r1_flat_scan.txt and runs/r2_flat_scan.txt are written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`, runs/tool_versions.txt by `make tool-versions`, and runs/r1_unit_small.png by `make unit-picture UNIT_PICTURE=runs/r1_unit_small.png UNIT_PICTURE_SIZE="840 336"`.
