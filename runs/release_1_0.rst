@@ -57,8 +57,11 @@ The times are those that the run wrote into ``build/signoff/make/times.txt`` (UT
    * - ``ras_top-r2`` sign-off, 6 threads
      - 14:50:19
      - SIGNOFF PASS, 33 passed
-   * - r2 own checks, then the pin comparison
+   * - r2 own checks
      - 15:01:46
+     - pass
+   * - pin comparison of r2 against r1, both levels
+     - before 15:01:50
      - pass
 
 The run started at 09:52:33 and ended at 15:01:50, 5 h 9 min in all.
