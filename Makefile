@@ -251,5 +251,7 @@ ci-flow: check-floorplan check-floorplan-bad check-floorplan-bad-chains
 include scripts/project.mk
 include scripts/signoff.mk
 include scripts/bench.mk
+include scripts/leakage.mk
 -include scripts/handoff.mk
 -include flow/route.mk
+-include eco/leakage.mk

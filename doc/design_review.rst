@@ -167,3 +167,43 @@ The change to four top chains on ``clk`` and to chains stitched in clock order w
      - The shift simulation must allow unequal lengths and the inversion of each hop (ASAP7 scan flops drive QN).
      - The shift check takes each chain's length from the stitch report and compares each chain's output after its own length, inverted as the chain's hops require.
      - ``make scan-shift`` on the routed netlists of both outlines
+
+Leakage ECO of release 1.1
+--------------------------
+
+The plan of the Vt-swap ECO on the 1.0 final databases was reviewed against the requirements and the 1.0 results. The rows below give each finding, its fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 36 28 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-29
+     - high
+     - The scan enable's long nets are driven by SLVT cells that the trim chose to meet the slew limit at FF. Their nets are under case analysis in both modes, so their slack is unlimited and a swap ordered by slack takes them first. Back in LVT they break the slew limit again and sign-off's electrical check fails at both levels.
+     - A swap is kept only if the slew at the pins that it drives stays 20% below the kit's limit, or at its 1.0 figure where that was already higher. Drivers of nets under case analysis keep their flavor. Capacitance limits are the same in every flavor.
+     - ECO log (cells kept under case analysis, swaps refused for slew, pins newly over 80% of the limit), sign-off electrical of every ECO configuration
+   * - DR-30
+     - high
+     - A margin taken from the block-to-flat differences is 0 ps for r1 and 20.5 ps for the r2 slice, which is not on the flat worst path. The gap that matters is the ECO's timer against sign-off: the r2 top's report reads +17.9 ps where sign-off reads +16.3 ps, and port paths read 5 ps worse at sign-off.
+     - Each level's margin is set from the ECO's timer against the 1.0 sign-off on the same database, for internal and port paths, with at least 10 ps on port paths (eco/leakage_settings.tcl). Flat timing runs on the ECO'd pair before the top's GDS.
+     - Margin table in runs/release_1_1.rst, ``make leakage-flat`` on both outlines
+   * - DR-31
+     - medium
+     - Sign-off's ``power_mw`` is the workload power at TT, where cell leakage is about 0.15% of a slice's 102 mW, and slower flavors also have less input capacitance. Any single swap lowers it, so a goal on it passes an ECO that recovers almost no leakage.
+     - ``make leakage`` fails when the standard-cell leakage at SS of a level is not 40% below its 1.0 figure, and ``make signoff`` runs it. The ``power_mw`` goal stays as a bound only.
+     - ``make leakage`` and ``make leakage-bad``
+   * - DR-32
+     - medium
+     - The slice's views are written into build/ras_slice/REV/, whose files are inputs of every top stage. New views there would rebuild the 1.0 top from its floorplan, leave no 1.0 top database for the ECO or its ``[frozen]`` start, and make the 1.0 top sign-off read the ECO'd views. The new configuration names also have no rows in runs/signoff.csv for the record check.
+     - Each ECO'd level gets its own folder under build/leakage/ with the 1.0 file names, and the top's ECO, the hand-off and the own checks read those folders. A ``--record`` run of each ECO configuration commits its rows before the release run.
+     - ``make leakage-hashes`` before and after the ECO, the record check of every ECO configuration
+   * - DR-33
+     - medium
+     - The 1.0 release run's longest path was the r2 top, with its GDS at 3 h 44 min and its hand-off, sign-off and own checks after it, 5 h 9 min in all. The top's ECO comes after the top's GDS, so a limit of 5.5 hours leaves about 21 minutes for it.
+     - The ECO steps are timed on the 1.0 databases first, and the schedule of ``make signoff`` is set from those times.
+     - Step times in runs/release_1_1.rst

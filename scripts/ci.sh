@@ -23,6 +23,7 @@ step() {
     fi
 }
 
+step configurations bash -c 'for name in ras_slice ras_top ras_slice_leakage ras_top_leakage; do signoff validate signoff/$name.toml || exit 1; done'
 step top-function signoff run signoff/ras_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
 step slice-function signoff run signoff/ras_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice_function
 step slice-flow make ci-flow FLOW_THREADS="$threads"

@@ -1,0 +1,7 @@
+# Outline r2 of the slice after the leakage ECO
+
+# Workload power at TT, bounded by the 1.0 figure of this outline. The
+# leakage target itself is held by make leakage at SS.
+[[goal]]
+figure = "power_mw"
+max = 102.405
