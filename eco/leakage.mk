@@ -18,7 +18,7 @@ leak_top_stage = LEVEL=ras_top BUILD_DIR=$(leak_top_dir) SOURCE_DIR=$(top_dir) R
 $(leak_slice_dir)/%.inputs: stage_command = $(leak_slice_stage)
 $(leak_top_dir)/%.inputs: stage_command = $(leak_top_stage)
 
-leak_sourced = eco/leakage_settings.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl
+leak_sourced = eco/leakage_report.tcl eco/leakage_settings.tcl flow/scripts/corners.tcl flow/scripts/stage_report.tcl
 leak_slice_views = $(leak_slice_dir)/ras_slice.lef $(foreach corner,slow typical fast,$(leak_slice_dir)/ras_slice_$(corner).lib)
 
 .PHONY: slice-leakage slice-leakage-gds slice-leakage-views top-leakage top-leakage-gds leakage-eco leakage-hashes
@@ -37,6 +37,7 @@ $(leak_slice_dir)/9_final.odb.inputs: $(slice_dir)/9_final.odb $(slice_dir)/9_fi
 $(leak_slice_dir)/9_final.odb: $(leak_slice_dir)/9_final.odb.inputs
 	mkdir -p $(leak_slice_dir)/logs
 	$(leak_slice_stage) eco/leakage.tcl 2>&1 | tee $(leak_slice_dir)/logs/9_leakage.log
+	$(leak_slice_stage) eco/leakage_report.tcl 2>&1 | tee $(leak_slice_dir)/logs/9_report.log || { rm -f $@; exit 1; }
 	cp $(slice_dir)/scan_chains.txt $(slice_dir)/scan_order.txt $(leak_slice_dir)/
 	test -f $@
 
@@ -63,6 +64,7 @@ $(leak_top_dir)/9_final.odb.inputs: $(top_dir)/9_final.odb $(top_dir)/9_final.sp
 $(leak_top_dir)/9_final.odb: $(leak_top_dir)/9_final.odb.inputs
 	mkdir -p $(leak_top_dir)/logs
 	$(leak_top_stage) eco/leakage.tcl 2>&1 | tee $(leak_top_dir)/logs/9_leakage.log
+	$(leak_top_stage) eco/leakage_report.tcl 2>&1 | tee $(leak_top_dir)/logs/9_report.log || { rm -f $@; exit 1; }
 	cp $(top_dir)/scan_chains.txt $(top_dir)/scan_order.txt $(leak_top_dir)/
 	test -f $@
 

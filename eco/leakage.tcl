@@ -29,6 +29,16 @@ puts "setup margin: internal $internal_margin ps, ports $port_margin ps; slew ce
 # sta:: figures are in seconds, properties in the SDC's ps.
 proc ps {seconds} { expr {$seconds * 1e12} }
 
+# Worst slack of a scene, from the paths themselves: after many swaps the
+# incremental worst-slack figure of the timer was seen 420 ps off (r2 slice).
+proc worst {scene side} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 # Worst setup slack of the paths from the inputs and to the outputs, and of all
 proc worst_setup {from to} {
   set worst 1e6
@@ -40,8 +50,7 @@ proc worst_setup {from to} {
 
 proc timing_summary {label} {
   set line [format "%s: setup %.1f ps (slow), %.1f ps (fast); hold %.1f ps (slow), %.1f ps (fast)" $label \
-    [ps [sta::worst_slack_scene $::slow max]] [ps [sta::worst_slack_scene $::fast max]] \
-    [ps [sta::worst_slack_scene $::slow min]] [ps [sta::worst_slack_scene $::fast min]]]
+    [worst slow max] [worst fast max] [worst slow min] [worst fast min]]
   append line [format "; inputs %.1f ps, outputs %.1f ps" \
     [worst_setup [list -from $::port_inputs] {}] [worst_setup {} [list -to [all_outputs]]]]
   puts $line
@@ -126,7 +135,7 @@ while {[llength $front]} {
 puts "cells on port paths: [dict size $port_cells]"
 
 timing_summary before
-set before_hold [ps [sta::worst_slack_scene $fast min]]
+set before_hold [worst fast min]
 set hold_floor [expr {min($before_hold, $hold_floor_ps)}]
 set before_leakage [leakage_uw]
 puts [format "leakage before: %.2f uW (standard cells, slow corner)" $before_leakage]
@@ -281,7 +290,7 @@ proc swap_round {label cells} {
     }
   }
   puts [format "%s: %d cells in bulk, %d undone; worst setup %.1f ps" $label [llength $bulk] $undone \
-    [ps [sta::worst_slack_scene $::slow max]]]
+    [worst slow max]]
 
   # Near-critical cells one at a time, largest saving per ps first
   set kept 0
@@ -309,7 +318,7 @@ proc swap_round {label cells} {
     incr kept
   }
   puts [format "%s: %d near-critical cells, %d swapped; worst setup %.1f ps" $label [llength $close] $kept \
-    [ps [sta::worst_slack_scene $::slow max]]]
+    [worst slow max]]
 }
 
 set start [clock seconds]
@@ -361,6 +370,43 @@ restore "setup, input paths" max [list -from $port_inputs] {} $port_margin
 restore "setup, output paths" max {} [list -to [all_outputs]] $port_margin
 restore "hold" min {} {} $hold_floor
 
+# A slower driver also slows the slew that the next cell passes on, so a
+# pin over the ceiling can rise without a swap of its own driver. Such a
+# pin gets its driver and the drivers of that cell's inputs back.
+proc newly_over {} {
+  set pins {}
+  dict for {name slew} [over_ceiling] {
+    if {![dict exists $::before_over $name] || $slew > [dict get $::before_over $name] + 0.05} { lappend pins $name }
+  }
+  return $pins
+}
+set restored 0
+for {set round 0} {$round < 20} {incr round} {
+  set pins [newly_over]
+  if {![llength $pins]} break
+  set count 0
+  foreach name $pins {
+    set drivers [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] \
+      -filter "direction == output"]]
+    foreach input [get_pins -quiet -of_objects $drivers -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $input]
+      if {$net eq ""} continue
+      lappend drivers {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+    }
+    foreach cell $drivers {
+      set cell_name [get_full_name $cell]
+      if {![dict exists $original $cell_name]} continue
+      replace_cell $cell [dict get $original $cell_name]
+      dict unset original $cell_name
+      dict unset swapped $cell_name
+      incr count
+    }
+  }
+  if {!$count} break
+  incr restored $count
+}
+puts "slew: $restored cells restored"
+
 # Checks of the whole level
 timing_summary after
 set after_leakage [leakage_uw]
@@ -372,14 +418,11 @@ foreach cell $standard_cells {
 puts "flavors after: SLVT [dict get $counts SL], LVT [dict get $counts L], RVT [dict get $counts R]"
 
 set failed {}
-if {[ps [sta::worst_slack_scene $slow max]] < $internal_margin} { lappend failed "setup below the internal margin" }
+if {[worst slow max] < $internal_margin} { lappend failed "setup below the internal margin" }
 if {[worst_setup [list -from $port_inputs] {}] < $port_margin} { lappend failed "input paths below the port margin" }
 if {[worst_setup {} [list -to [all_outputs]]] < $port_margin} { lappend failed "output paths below the port margin" }
-if {[ps [sta::worst_slack_scene $fast min]] < $hold_floor} { lappend failed "hold at the fast corner below [format %.1f $hold_floor] ps" }
-set new_over {}
-dict for {name slew} [over_ceiling] {
-  if {![dict exists $before_over $name] || $slew > [dict get $before_over $name] + 0.05} { lappend new_over $name }
-}
+if {[worst fast min] < $hold_floor} { lappend failed "hold at the fast corner below [format %.1f $hold_floor] ps" }
+set new_over [newly_over]
 if {[llength $new_over]} { lappend failed "[llength $new_over] pins newly over the slew ceiling: [lrange $new_over 0 9]" }
 if {[llength $failed]} {
   set failure $out_dir/leakage_failed.rpt
@@ -408,6 +451,4 @@ dict for {name master} $original {
   puts $swap_list "$name\t$master\t[get_property [get_cells $name] ref_name]"
 }
 close $swap_list
-source flow/scripts/stage_report.tcl
-write_stage_report 9_final
 puts "LEAKAGE ECO PASS: [dict size $original] cells in a slower flavor"
