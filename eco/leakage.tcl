@@ -72,34 +72,6 @@ foreach port [all_inputs] {
   lappend port_inputs $port
 }
 
-# Cells that keep their flavor
-# The clock network (tree buffers, clock gates and the top's trunk) keeps
-# its delays, so insertion, skew and the slice pins' arrivals stay. Drivers
-# of nets under case analysis have no slack to lose, yet sign-off checks
-# their slew, so they stay too: the scan enable's long nets were moved to
-# SLVT to meet the limit at FF.
-set standard_cells {}
-set candidates {}
-set kept_clock 0
-set kept_case 0
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} continue
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
-  lappend standard_cells $cell
-  if {$vt eq "R"} continue
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  set reason ""
-  foreach pin $outputs {
-    if {[sta::is_clock $pin]} { set reason clock; break }
-    if {[sta::pin_sim_logic_value $pin] in {0 1}} { set reason case }
-  }
-  if {$reason eq "clock"} { incr kept_clock; continue }
-  if {$reason eq "case"} { incr kept_case; continue }
-  lappend candidates $cell
-}
-puts "standard cells [llength $standard_cells], candidates [llength $candidates], kept: clock network $kept_clock, under case analysis $kept_case"
-
 # Cells on port paths keep the port margin: the logic from each data
 # input to the first registers, and from the last registers to each output.
 proc sequential {cell} {
@@ -133,6 +105,41 @@ while {[llength $front]} {
   set front $next
 }
 puts "cells on port paths: [dict size $port_cells]"
+
+# Cells that keep their flavor
+# The clock network (tree buffers, clock gates and the top's trunk) keeps
+# its delays, so insertion, skew and the slice pins' arrivals stay. Drivers
+# of nets under case analysis have no slack to lose, yet sign-off checks
+# their slew, so they stay too: the scan enable's long nets were moved to
+# SLVT to meet the limit at FF. In a hardened block the port paths stay
+# as well, because the top was closed against the block's 1.0 views: the
+# r2 slice's scan outputs lost 65 ps to a 10 ps port margin, and the top's
+# scan_out paths from that slice fell to 7.8 ps.
+set standard_cells {}
+set candidates {}
+set kept_clock 0
+set kept_case 0
+set kept_port 0
+set hold_ports [expr {$::env(LEVEL) in $blocks_holding_ports}]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  lappend standard_cells $cell
+  if {$vt eq "R"} continue
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set reason ""
+  foreach pin $outputs {
+    if {[sta::is_clock $pin]} { set reason clock; break }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} { set reason case }
+  }
+  if {$reason eq "clock"} { incr kept_clock; continue }
+  if {$reason eq "case"} { incr kept_case; continue }
+  if {$hold_ports && [dict exists $port_cells [get_full_name $cell]]} { incr kept_port; continue }
+  lappend candidates $cell
+}
+puts "standard cells [llength $standard_cells], candidates [llength $candidates], kept: clock network $kept_clock, under case analysis $kept_case, on port paths $kept_port"
+
 
 timing_summary before
 set before_hold [worst fast min]

@@ -23,3 +23,7 @@ set delay_step {SL 0.25 L 0.35}
 # Each swap keeps this much above its margin, for the slew that it passes
 # on to the cells after it.
 set swap_guard_ps 0.5
+
+# Levels whose port paths keep their 1.0 flavors, since the level above
+# is timed against their 1.0 views
+set blocks_holding_ports {ras_slice}
