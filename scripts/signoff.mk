@@ -49,7 +49,7 @@ signoff:
 	date -u +"make signoff: end %Y-%m-%d %H:%M:%S" | tee -a $(SIGNOFF_OUT)/times.txt
 	@echo "make signoff: both outlines passed"
 
-signoff-steps: so-leak-checks-r1 so-leak-checks-r2
+signoff-steps: so-sign-leak-top-r1 so-sign-leak-top-r2 so-leak-checks-r1 so-leak-checks-r2
 	$(MAKE) --no-print-directory -j1 leakage-pins-compare
 
 # Release 1.0 as it was signed off: the 1.0 configurations and own checks
@@ -168,9 +168,10 @@ so-sign-leak-top-r2: so-leak-handoff-r2 so-sign-leak-slice-r2
 	$(call signoff_run,ras_top_leakage,r2,$(TOP_SIGNOFF_THREADS))
 	$(stamp)
 
-so-leak-checks-r1: so-sign-leak-top-r1
+# The own checks read databases only, so they run beside the top's sign-off.
+so-leak-checks-r1: so-leak-handoff-r1
 	$(call leak_checks,r1)
 	$(stamp)
-so-leak-checks-r2: so-sign-leak-top-r2 so-leak-checks-r1
+so-leak-checks-r2: so-leak-handoff-r2 so-leak-checks-r1
 	$(call leak_checks,r2)
 	$(stamp)
