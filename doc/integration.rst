@@ -59,6 +59,8 @@ The hand-off reads the final databases in the level folders ``slice_dir`` and ``
    * - ``make pin-order-update REV=r1``
      - the same, then copied over ``doc/pin_order_r1.tsv``
 
+Release 1.1 ships the databases of the leakage ECO, which swaps cells between flavors of one footprint on the 1.0 final databases and writes each level into ``build/leakage/<level>/<rev>/`` with the 1.0 file names. ``make leakage-handoff REV=<rev>`` packages those folders into ``build/leakage/handoff/<rev>/``, in the same form as above. No cell moves and no wire changes, so the GDS, LEF abstract, pins and SPEF are those of 1.0 but for the cells' masters, and the slice's LEF is identical to its 1.0 file. The timing views and netlists differ. The pin order tables of the ECO'd databases equal the committed ones, and the clock arrivals at the top's registers moved by 0.2 ps at most (r2, SS with the driver: 406.7 to 406.5 ps), because the ECO keeps every clock cell and only the flops' clock pins are a little lighter in RVT.
+
 A hand-off of one outline runs eight OpenROAD sessions in sequence, for the three timing views of the top, the SDC of each mode at each level and the pin order table. In the release run it took 4 min 16 s for r1 and 4 min 18 s for r2, at 7 threads beside other runs.
 
 ``doc/pin_order_r1.tsv`` and ``doc/pin_order_r2.tsv`` are committed for the chip's pin planning. The top's sign-off holds each to the table that ``make handoff`` builds for its outline (``[[rebuilt]]`` in ``signoff/ras_top.toml``), so ``make handoff`` must run before the top's sign-off, and a pin that moves fails it until the table is updated on purpose. The committed tables come from the final databases of the 13-chain build (RTL and flow of commit 02422b9), in which ``scan_in[12:10]`` and ``scan_out[12:10]`` stand in the south-center row ahead of ``clk`` and ``rst_n``.

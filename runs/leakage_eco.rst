@@ -208,6 +208,69 @@ Flat timing
      - 68.4, 73.1
      - 68.4, 73.1
 
+Sign-off
+--------
+
+Each ECO configuration ran whole with ``--record``, which wrote its rows into runs/signoff.csv (DR-32). The slices ran at 6 threads, side by side, and took 49 min each.
+
+.. code-block:: text
+
+   SIGNOFF PASS ras_slice-r1-leakage: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS ras_slice-r2-leakage: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ras_slice-r1``
+     - ``ras_slice-r1-leakage``
+     - ``ras_slice-r2``
+     - ``ras_slice-r2-leakage``
+   * - setup slack at SS (ps)
+     - +31.6
+     - +5.1
+     - +38.3
+     - +5.2
+   * - hold slack at FF (ps)
+     - +12.3
+     - +14.8
+     - +13.1
+     - +14.2
+   * - workload power at TT (mW)
+     - 102.39
+     - 101.85
+     - 102.41
+     - 101.87
+
+``frozen`` passed at both (ports, logic, placement, clock tree, pins, pin order and outline against the outline's 1.0 final database), and so did ``electrical`` (DR-29), ``drc`` and ``lvs``. The ``record`` check had no rows to compare against in these first runs and says so.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r1
+     - r2
+   * - ``make leakage``: standard-cell leakage at SS, slice
+     - 512.7 to 110.9 uW, 78.4% below
+     - 512.3 to 119.7 uW, 76.6% below
+   * - ``make leakage``: standard-cell leakage at SS, top
+     - 690.4 to 127.8 uW, 81.5% below
+     - 690.4 to 134.6 uW, 80.5% below
+   * - ``make leakage-vt-share``: SLVT share, slice and top
+     - 1.54%, 0.01%
+     - 2.16%, 0.08%
+   * - ``make leakage-scan-shift``: routed, assembled netlist
+     - 13 chains shift
+     - 13 chains shift
+   * - ``make leakage-handoff``: pin order table against doc/pin_order_REV.tsv
+     - equal
+     - equal
+
+``make leakage-pins-compare`` passed on the ECO'd databases (310 top pins and 231 slice pins). The floorplan check and the four-state simulation read the placed databases and the synthesized netlists, which the ECO does not change, and were not run again.
+
 Step times
 ----------
 

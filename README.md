@@ -79,7 +79,10 @@ The project's sign-off is the installed `signoff` command, which the project nee
 | `make ci` | the test command: function checks, coverage and mutants at both levels, the slice flow through global placement with the floorplan check, early sign-off of both levels, the forwarding proof and the four-state check |
 | `make slice-place`, `make top-place` | synthesis, floorplan, grid, scan and placement of a level |
 | `make slice-gds slice-views`, `make top-gds` | clock tree, routing, routed ECO and trim, fill, GDS and, for the slice, its abstract and timing views |
-| `make signoff` | both outlines to GDS, the four sign-off runs and our own checks, as one graph of steps run side by side (`SIGNOFF_JOBS`, default 4); a failed step stops the steps behind it, and the target fails |
+| `make signoff` | both outlines to GDS, the leakage ECO of every level, the four ECO sign-off runs and our own checks on the ECO'd databases, as one graph of steps run side by side (`SIGNOFF_JOBS`, default 4); a failed step stops the steps behind it, and the target fails |
+| `make signoff-1.0` | the same build with the four 1.0 sign-off runs and own checks, as release 1.0 was signed off |
+| `make slice-leakage`, `make top-leakage`, `make leakage-eco` | the leakage ECO (eco/leakage.tcl) of a level's final database into build/leakage/, with its GDS and, for the slice, its views |
+| `make leakage`, `make leakage-flat`, `make leakage-handoff` | the leakage report and 40% check, flat timing and the hand-off of the ECO'd databases of one outline |
 | `make handoff`, `make pin-order-update` | the hand-off views of one outline in build/handoff/, and the committed pin order table (doc/integration.rst) |
 | `make bench` | the top-level bench on the RTL |
 | `make flat-timing` | flat timing, clock insertion and skew of the assembled unit at SS and FF in both modes |
@@ -101,6 +104,7 @@ The `signoff` command does not trace scan chains, time the assembled unit flat, 
 - `scripts/vt_share.tcl`: the SLVT share of the cells of each level.
 - `scripts/floorplan_check.tcl`: utilization, pin sides, macro orientation, routing layers and the chains of a placed level. Every chain must open and close within 20 um of its pins, the chains of one clock must differ by one flop at most, and the clock net may change along the chains only once a gate group and three times a chain. It also reports the scan wire between flops and the longest hop.
 - `scripts/bench_checks.sh` (`make bench-checks`): every bench run with the walker probe and the five occupancy assertions of tb/ras_top_probes.sv bound into the RTL and registers started at random.
+- `scripts/leakage.tcl` (`make leakage`): the standard-cell and macro leakage of each level at SS, TT and FF, with the cells of each flavor, from OpenSTA's power engine at a duty of 0.5 on every pin. It fails when the standard-cell leakage of an ECO'd level at SS is not 40% below its 1.0 figure (runs/leakage_1_0.rst).
 - `scripts/pins_compare.tcl`: the west, east and south pins of r1 and r2 against each other at both levels (310 top pins and 231 slice pins on the final databases of commit 02422b9).
 
 The SDC sets no limit on clock slew, so no own clock slew check applies.
@@ -115,6 +119,7 @@ The SDC sets no limit on clock slew, so no own clock slew check applies.
 | formal/ | the SBY proof of the slice's forwarding network |
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS synthesis settings and our own OpenROAD stages |
+| eco/ | the leakage ECO of release 1.1 on the 1.0 final databases, its settings and make rules |
 | signoff/ | sign-off configurations and the specification's limits |
 | scripts/, tests/ | own checks, CI steps, and the bad inputs that the checks must reject |
 | runs/ | the run table and the records of the runs that decided something |
