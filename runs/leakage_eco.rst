@@ -296,6 +296,35 @@ The ECO steps ran on the 1.0 databases with four threads, two outlines side by s
 
 A slice ECO session took 1.6 GB. The top sessions ran beside the slice sign-offs and were not measured alone.
 
+Layout, electrical margins and clock pins
+-----------------------------------------
+
+The NETS and SPECIALNETS sections of each ECO'd DEF are identical to those of its 1.0 DEF, and so are the COMPONENTS sections once the flavor suffix is taken off the masters. The lines that differ are exactly the swapped cells (13,084, 12,875, 20,831 and 20,610). ``eco/leakage_compare.tcl``, run once on each 1.0 and each ECO'd database, gives the worst slew and load over every pin at both corners as the share of the limit left, and the nominal clock arrival at the four slice pins. Every margin stayed or grew, since slower cells have lighter inputs. The worst slews are on the scan enable's nets, whose drivers keep their flavor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slew left, 1.0 and ECO
+     - load left, 1.0 and ECO
+     - slice clock pins, 1.0 and ECO (ps)
+   * - ``ras_slice`` r1
+     - 12.2%, 15.1%
+     - 61.6%, 61.8%
+     -
+   * - ``ras_slice`` r2
+     - 12.4%, 15.3%
+     - 60.2%, 60.3%
+     -
+   * - ``ras_top`` r1
+     - 8.6%, 9.8%
+     - 21.1%, 23.1%
+     - 170.3 to 176.7 (6.4 apart) in both
+   * - ``ras_top`` r2
+     - 2.4%, 5.5%
+     - 21.6%, 21.8%
+     - 178.1 to 182.4 (4.3 apart) in both
+
 1.0 databases
 -------------
 

@@ -448,3 +448,29 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 6,846
      - 43,274
      - release_1_0.rst
+   * - 37
+     - ``ras_slice`` r1
+     - leakage ECO on the 1.0 final database (identical to run 33's)
+     - Vt swap, sign-off PASS
+     - 0
+     - +5.1
+     - 0
+     - +14.8 at FF
+     - 0
+     - 0
+     - 4,401
+     - 30,810
+     - leakage_eco.rst
+   * - 38
+     - ``ras_slice`` r2
+     - leakage ECO on the 1.0 final database (identical to run 34's)
+     - Vt swap, sign-off PASS
+     - 0
+     - +5.2
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0
+     - 4,362
+     - 30,224
+     - leakage_eco.rst
