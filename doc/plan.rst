@@ -137,3 +137,25 @@ Instances that the flow finds by name
      - clock gates ``g_bank[k].u_accumulate.u_clock_gate``, ``u_lanes.u_clock_gate``, ``u_lanes.g_lane[l].u_lane.u_clock_gate`` and ``u_point_fifo.g_entry[i].u_clock_gate``, each with the cell ``u_icg`` inside
    * - both
      - reset synchronizers contain ``u_reset_sync``, data synchronizers ``u_sync``
+
+Leakage ECO
+-----------
+
+Release 1.1 keeps the 1.0 netlist, placement and wires and changes only the flavor of cells on the final databases. At SS a cell leaks about 44 nW on average in SLVT, 21 nW in LVT and 0.9 nW in RVT (runs/leakage_1_0.rst), so the 7,740 SLVT cells of a slice carried two thirds of its standard-cell leakage although they were a quarter of its cells. The target is a cut of at least 40% at SS at every level.
+
+A cell moves one flavor slower, SLVT to LVT or LVT to RVT, in two rounds, so that a cell can go from SLVT to RVT. A step costs about 25% (SLVT to LVT) or 35% (LVT to RVT) of the cell's own delay. Each swap must leave every pin of the cell with its setup margin and its driven nets 20% below the slew limit. The margins come from the ECO's timer against the 1.0 sign-off on the same databases, which agreed exactly on internal paths and within 1.6 ps on port paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - internal paths
+     - port paths
+   * - slice
+     - 5 ps
+     - kept at their 1.0 flavors
+   * - top
+     - 5 ps
+     - 12 ps
+
+The slice's port paths keep their 1.0 flavors, because the top was closed against the slice's 1.0 views and a slower slice port eats the top's side of the budget. The clock network keeps its flavors too, so insertion delay, skew and the four slice pins' arrivals stay where the 1.0 tree and trim put them. Drivers of nets under case analysis (the scan enable and test mode trees) keep theirs, because sign-off checks their slew in both modes. Hold at FF only gains, since every swap adds delay, and flops, whose own hold checks move with their flavor, are checked at FF as they swap.

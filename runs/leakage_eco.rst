@@ -294,6 +294,8 @@ The ECO steps ran on the 1.0 databases with four threads, two outlines side by s
    * - hand-off of one outline
      - 5 min
 
+With these times and the step ends of the 1.0 release run, the schedule of ``make signoff`` comes out as follows (DR-33). The slice ECOs follow the slices' GDS (0 h 57 and 1 h 02 in 1.0) and end at about 1 h 15. The two slice sign-offs then run one after the other beside the top builds, at 5 threads each, so that at most one of them runs beside the two top detailed routes (16 to 18 GB each). The r1 top's GDS came at 2 h 55 in 1.0, and its ECO, flat timing and GDS add 25 min. The r2 top's GDS came at 3 h 44, 21 min of which its route spent held for memory. Without the hold its ECO ends at about 3 h 50 and its hand-off at 3 h 55. The top's sign-off took 47 to 69 min in 1.0, and the own checks now run beside it, so the run should end at about 4 h 45 to 5 h 05, inside the aim of 5 h 30 min. These are projections from step times of separate runs. The release run will give the real figures, with each step's time and largest process in ``steps.txt`` and the machine's memory every 30 s in ``memory.txt``.
+
 A slice ECO session took 1.6 GB. The top sessions ran beside the slice sign-offs and were not measured alone.
 
 Layout, electrical margins and clock pins
