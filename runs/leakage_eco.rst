@@ -8,6 +8,8 @@ How the swap works
 
 Each cell moves one flavor slower at a time (SLVT to LVT, LVT to RVT), and a cell that went from SLVT to LVT may take the second step in a second round. The timer is OpenSTA with the 1.0 extraction at both corners and the functional SDC, read after the parasitics as the routed ECO of 1.0 does. A swap is kept when every pin of the cell keeps its setup margin plus 0.5 ps, a flop keeps its hold floor at FF, and every pin of the nets that the cell drives stays 20% below the 320 ps slew limit, or at its 1.0 slew where that was already higher. Cells with 300 ps of slack or more take each step in one batch and are then checked one by one. The rest go one at a time, largest leakage saving per ps of added delay first. The saving is read from OpenSTA's power engine with the cells swapped, and the cost is the cell's own delay at SS times 0.25 (SLVT to LVT) or 0.35 (LVT to RVT).
 
+Capacitance is not checked swap by swap. The kit gives every output pin the same ``max_capacitance`` in the three flavors at SS and at FF (all 202 cells of the five groups compared), so a swap changes a driver's load only through the input capacitance of the cells that it drives, which is lower in the slower flavors. The worst load margin before and after is given below.
+
 These cells keep their 1.0 flavor:
 
 - the clock network: every cell with an output on a clock path, that is the tree buffers, the clock gates and the top's trunk and slice-pin balancing cells, so insertion delay, skew and the slice pins' arrivals stay as they were,

@@ -75,6 +75,12 @@ Closed for this release: function and throughput at both levels, same-pixel stal
 
 ## Open items and known weaknesses
 
+- Release 1.1 has no release run yet. Its figures come from the ECO on the 1.0 databases of the 02422b9 build and from sign-off runs of the ECO configurations on them, not from `make signoff` of a clean checkout, and its schedule (about 4 h 45 to 5 h 05) is projected from step times of separate runs (runs/leakage_eco.rst).
+- The leakage ECO takes setup at SS down to its margin on purpose: +5.1 to +5.7 ps at every level and +5.1 and +5.2 ps flat, where 1.0 had +16 to +38 ps.
+- The ECO times only the functional mode, at SS and FF. Scan shift (10 ns) is timed by flat timing and sign-off on the ECO'd databases.
+- Inside the ECO, OpenSTA's incremental worst slack (`sta::worst_slack_scene`) read -413.7 ps on the r2 slice after some 20,000 swaps where every path read +5.2 ps. The ECO takes its figures from the paths and reads each database back in a new session.
+- `make leakage` weighs every pin at a duty of 0.5, which counts each cell at half the Liberty's mean over its states. The 40% check compares like with like, but its absolute figures are low by that factor (runs/leakage_1_0.rst).
+
 - The `px_ready` input is the worst setup path of both tops: +35.5 ps at SS in the r1 top's sign-off (e3bfb48: +4.6 ps) and +16.3 ps in the r2 top's (e3bfb48: +29.6 ps, where the skid register's path read +33.2 ps by our reading). In r2 it lost 15 ps against e3bfb48 by our reading. Its skid register left the path in commit 7f64e00, and what is left is one OR gate, the fanout to the 64 data flops and their enable multiplexers (runs/chains_one_flow.rst, port paths).
 - r2 takes r1's chain order flop for flop, on a placement of its own. Its top has 125.6 mm of scan wire between flops against 33.4 mm in r1, and 94 scan hops failed hold before repair against 49 in r1. A clock order of r2's own would need the `[frozen]` logic comparison to hold across different scan orders, which has not been tried.
 - The top's tree stage delays gated branches that run more than 8 ps ahead of the ungated flops at SS. At FF the receive FIFO entries of slice 2 still arrive up to 20 ps early (r1).
