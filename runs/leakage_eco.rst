@@ -244,7 +244,48 @@ Each ECO configuration ran whole with ``--record``, which wrote its rows into ru
      - 102.41
      - 101.87
 
-``frozen`` passed at both (ports, logic, placement, clock tree, pins, pin order and outline against the outline's 1.0 final database), and so did ``electrical`` (DR-29), ``drc`` and ``lvs``. The ``record`` check had no rows to compare against in these first runs and says so.
+The tops ran next, at 7 threads, side by side, once the slices had passed, and took 73 min (r1) and 80 min (r2). Their ``levels`` check found the ECO'd slice's own run, and ``rebuilt`` held the committed pin order tables to the hand-offs of the ECO'd databases.
+
+.. code-block:: text
+
+   SIGNOFF PASS ras_top-r1-leakage: 32 passed; not applicable: antenna, record
+   SIGNOFF PASS ras_top-r2-leakage: 32 passed; not applicable: antenna, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ras_top-r1``
+     - ``ras_top-r1-leakage``
+     - ``ras_top-r2``
+     - ``ras_top-r2-leakage``
+   * - setup slack at SS (ps)
+     - +35.5
+     - +5.7
+     - +16.3
+     - +5.3
+   * - hold slack at FF (ps)
+     - +11.2
+     - +18.5
+     - +9.8
+     - +13.7
+   * - static IR drop
+     - 1.19%
+     - 1.18%
+     - 1.24%
+     - 1.24%
+   * - clock latency and skew, own registers (ps)
+     - 390.7, 80.4
+     - 390.6, 80.4
+     - 406.7, 69.1
+     - 406.5, 69.0
+   * - workload power at TT (mW)
+     - 468.67
+     - 465.82
+     - 468.99
+     - 466.17
+
+``frozen`` passed at all four (ports, logic, placement, clock tree, pins, pin order and outline against the outline's 1.0 final database), and so did ``electrical`` (DR-29), ``drc`` and ``lvs``. The ``record`` check had no rows to compare against in these first runs and says so. The slices' IR drop was 1.19% (r1) and 1.12% (r2), as in 1.0.
 
 Own checks
 ----------
@@ -296,7 +337,7 @@ The ECO steps ran on the 1.0 databases with four threads, two outlines side by s
    * - hand-off of one outline
      - 5 min
 
-With these times and the step ends of the 1.0 release run, the schedule of ``make signoff`` comes out as follows (DR-33). The slice ECOs follow the slices' GDS (0 h 57 and 1 h 02 in 1.0) and end at about 1 h 15. The two slice sign-offs then run one after the other beside the top builds, at 5 threads each, so that at most one of them runs beside the two top detailed routes (16 to 18 GB each). The r1 top's GDS came at 2 h 55 in 1.0, and its ECO, flat timing and GDS add 25 min. The r2 top's GDS came at 3 h 44, 21 min of which its route spent held for memory. Without the hold its ECO ends at about 3 h 50 and its hand-off at 3 h 55. The top's sign-off took 47 to 69 min in 1.0, and the own checks now run beside it, so the run should end at about 4 h 45 to 5 h 05, inside the aim of 5 h 30 min. These are projections from step times of separate runs. The release run will give the real figures, with each step's time and largest process in ``steps.txt`` and the machine's memory every 30 s in ``memory.txt``.
+With these times and the step ends of the 1.0 release run, the schedule of ``make signoff`` comes out as follows (DR-33). The slice ECOs follow the slices' GDS (0 h 57 and 1 h 02 in 1.0) and end at about 1 h 15. The two slice sign-offs then run one after the other beside the top builds, at 5 threads each, so that at most one of them runs beside the two top detailed routes (16 to 18 GB each). The r1 top's GDS came at 2 h 55 in 1.0, and its ECO, flat timing and GDS add 25 min. The r2 top's GDS came at 3 h 44, 21 min of which its route spent held for memory. Without the hold its ECO ends at about 3 h 50 and its hand-off at 3 h 55. The top's sign-off took 47 to 69 min in 1.0, and the own checks now run beside it, so the run should end at about 5 h 10 to 5 h 30, at the aim of 5 h 30 min. The top sign-offs are the largest share of the tail: 73 and 80 min here, both at 7 threads side by side, against 47 and 69 min in 1.0. These are projections from step times of separate runs. The release run will give the real figures, with each step's time and largest process in ``steps.txt`` and the machine's memory every 30 s in ``memory.txt``.
 
 A slice ECO session took 1.6 GB. The top sessions ran beside the slice sign-offs and were not measured alone.
 

@@ -474,3 +474,29 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 4,362
      - 30,224
      - leakage_eco.rst
+   * - 39
+     - ``ras_top`` r1
+     - leakage ECO on the 1.0 final database (identical to run 35's), with the slice of run 37
+     - Vt swap, sign-off PASS
+     - 0
+     - +5.7
+     - 0
+     - +18.5 at FF
+     - 0
+     - 0
+     - 6,815
+     - 42,922
+     - leakage_eco.rst
+   * - 40
+     - ``ras_top`` r2
+     - leakage ECO on the 1.0 final database (identical to run 36's), with the slice of run 38
+     - Vt swap, sign-off PASS
+     - 0
+     - +5.3
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 6,846
+     - 43,274
+     - leakage_eco.rst

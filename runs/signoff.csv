@@ -85,6 +85,24 @@ ras_top-r1,setup_slack_ns,0.035522
 ras_top-r1,synth_cells,36261
 ras_top-r1,timed_endpoints,41162
 ras_top-r1,wire_length_um,267789
+ras_top-r1-leakage,bench_cycles,15426
+ras_top-r1-leakage,bench_same_pixel_stalls,0
+ras_top-r1-leakage,bench_samples_per_cycle,16
+ras_top-r1-leakage,bench_steady_end_ns,13784.5
+ras_top-r1-leakage,bench_steady_start_ns,3312.8
+ras_top-r1-leakage,cell_area_um2,6814.6
+ras_top-r1-leakage,core_area_um2,75862
+ras_top-r1-leakage,die_area_um2,77185.5
+ras_top-r1-leakage,excepted_endpoints,344
+ras_top-r1-leakage,exceptions,10
+ras_top-r1-leakage,hold_slack_ns,0.018515
+ras_top-r1-leakage,max_delays_ns,0.909
+ras_top-r1-leakage,period_ns,0.909
+ras_top-r1-leakage,power_mw,465.816
+ras_top-r1-leakage,setup_slack_ns,0.005691
+ras_top-r1-leakage,synth_cells,36261
+ras_top-r1-leakage,timed_endpoints,41162
+ras_top-r1-leakage,wire_length_um,267789
 ras_top-r2,bench_cycles,15426
 ras_top-r2,bench_same_pixel_stalls,0
 ras_top-r2,bench_samples_per_cycle,16
@@ -103,3 +121,21 @@ ras_top-r2,setup_slack_ns,0.016341
 ras_top-r2,synth_cells,36261
 ras_top-r2,timed_endpoints,41162
 ras_top-r2,wire_length_um,365475
+ras_top-r2-leakage,bench_cycles,15426
+ras_top-r2-leakage,bench_same_pixel_stalls,0
+ras_top-r2-leakage,bench_samples_per_cycle,16
+ras_top-r2-leakage,bench_steady_end_ns,13784.5
+ras_top-r2-leakage,bench_steady_start_ns,3312.8
+ras_top-r2-leakage,cell_area_um2,6845.98
+ras_top-r2-leakage,core_area_um2,71968.6
+ras_top-r2-leakage,die_area_um2,73272.9
+ras_top-r2-leakage,excepted_endpoints,344
+ras_top-r2-leakage,exceptions,10
+ras_top-r2-leakage,hold_slack_ns,0.013744
+ras_top-r2-leakage,max_delays_ns,0.909
+ras_top-r2-leakage,period_ns,0.909
+ras_top-r2-leakage,power_mw,466.169
+ras_top-r2-leakage,setup_slack_ns,0.005251
+ras_top-r2-leakage,synth_cells,36261
+ras_top-r2-leakage,timed_endpoints,41162
+ras_top-r2-leakage,wire_length_um,365475

@@ -6,7 +6,7 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 **Release 1.0: signed off at both levels of both outlines.** One `make signoff` run of a clean checkout (commit 728822d, build folder empty at the start) rebuilt all four levels to GDS and ended SIGNOFF PASS in all four sign-off runs with `--release`, and every own check passed (see Release 1.0 below).
 
-**Release 1.1, leakage recovery, is built but not released.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines, and its sign-off configurations passed on the databases that it wrote from the 1.0 build. The release run of `make signoff` from a clean checkout has not been made yet (see Release 1.1 below).
+**Release 1.1, leakage recovery, is built but not released.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines, and its four sign-off configurations passed on the databases that it wrote from the 1.0 build. The release run of `make signoff` from a clean checkout has not been made yet (see Release 1.1 below).
 
 ## Targets and results
 
@@ -42,9 +42,10 @@ Setup repair left a quarter of the slice's cells in SLVT, and those cells gave t
 | standard-cell leakage at SS, 1.0 and ECO (uW, `make leakage`) | 512.7, 110.9 | 512.3, 119.7 | 690.4, 127.8 | 690.4, 134.6 |
 | below 1.0 (target 40%) | 78.4% | 76.6% | 81.5% | 80.5% |
 | SLVT share, 1.0 and ECO | 25.1%, 1.54% | 25.6%, 2.16% | 18.0%, 0.01% | 17.8%, 0.08% |
-| setup at SS, 1.0 and ECO sign-off (ps) | +31.6, +5.1 | +38.3, +5.2 | | |
-| hold at FF, 1.0 and ECO sign-off (ps) | +12.3, +14.8 | +13.1, +14.2 | | |
-| workload power at TT, 1.0 and ECO (mW) | 102.39, 101.85 | 102.41, 101.87 | | |
+| setup at SS, 1.0 and ECO sign-off (ps) | +31.6, +5.1 | +38.3, +5.2 | +35.5, +5.7 | +16.3, +5.3 |
+| hold at FF, 1.0 and ECO sign-off (ps) | +12.3, +14.8 | +13.1, +14.2 | +11.2, +18.5 | +9.8, +13.7 |
+| static IR drop, ECO sign-off | 1.19% | 1.12% | 1.18% | 1.24% |
+| workload power at TT, 1.0 and ECO (mW) | 102.39, 101.85 | 102.41, 101.87 | 468.67, 465.82 | 468.99, 466.17 |
 
 The leakage figures weigh every pin at a duty of 0.5, which gives each cell half the Liberty's mean over its states, the same for 1.0 and the ECO (runs/leakage_1_0.rst). Flat timing of both ECO'd pairs passes at SS and FF in both modes: setup +5.1 ps (r1) and +5.2 ps (r2), hold +6.1 and +12.8 ps, latest clock arrival 454.5 and 474.2 ps, skew 84.5 and 68.4 ps at SS. The slices' clock latencies moved by 0.1 ps, and the top's clock table by 0.2 ps at most. The routed scan shift, SLVT share, pin comparison and the hand-off of the ECO'd databases pass, and the pin order tables are unchanged.
 
@@ -52,8 +53,12 @@ The leakage figures weigh every pin at a duty of 0.5, which gives each cell half
 |---|---|---|
 | `ras_slice-r1-leakage` | SIGNOFF PASS | 30 passed, with `[frozen]` against the r1 1.0 database |
 | `ras_slice-r2-leakage` | SIGNOFF PASS | 30 passed, with `[frozen]` against the r2 1.0 database |
+| `ras_top-r1-leakage` | SIGNOFF PASS | 32 passed, with `[frozen]` against the r1 1.0 database, `levels` on the ECO'd slice |
+| `ras_top-r2-leakage` | SIGNOFF PASS | 32 passed, with `[frozen]` against the r2 1.0 database, `levels` on the ECO'd slice |
 
-`make signoff` now builds both outlines as for 1.0, runs the ECO and signs off the four ECO configurations, with our own checks on the ECO'd databases. It leaves the 1.0 sign-off runs out, and `make signoff-1.0` still runs them. Open for this release: the release run from a clean checkout, with its step times and memory, and the top's ECO configurations. The setup margin at SS is now 5 ps at every level by design, against 16 to 38 ps in 1.0.
+Each of the four ran with `--record` on the ECO'd databases built from the 1.0 databases of the 02422b9 build, and wrote its rows into runs/signoff.csv for the record check of the release run.
+
+`make signoff` now builds both outlines as for 1.0, runs the ECO and signs off the four ECO configurations, with our own checks on the ECO'd databases. It leaves the 1.0 sign-off runs out, and `make signoff-1.0` still runs them. Open for this release: the release run from a clean checkout, with its step times and memory. The setup margin at SS is now 5 ps at every level by design, against 16 to 38 ps in 1.0.
 
 ## Release 1.0
 
@@ -75,7 +80,7 @@ Closed for this release: function and throughput at both levels, same-pixel stal
 
 ## Open items and known weaknesses
 
-- Release 1.1 has no release run yet. Its figures come from the ECO on the 1.0 databases of the 02422b9 build and from sign-off runs of the ECO configurations on them, not from `make signoff` of a clean checkout, and its schedule (about 4 h 45 to 5 h 05) is projected from step times of separate runs (runs/leakage_eco.rst).
+- Release 1.1 has no release run yet. Its figures come from the ECO on the 1.0 databases of the 02422b9 build and from sign-off runs of the ECO configurations on them, not from `make signoff` of a clean checkout, and its schedule (about 5 h 10 to 5 h 30) is projected from step times of separate runs (runs/leakage_eco.rst).
 - The leakage ECO takes setup at SS down to its margin on purpose: +5.1 to +5.7 ps at every level and +5.1 and +5.2 ps flat, where 1.0 had +16 to +38 ps.
 - The ECO times only the functional mode, at SS and FF. Scan shift (10 ns) is timed by flat timing and sign-off on the ECO'd databases.
 - Inside the ECO, OpenSTA's incremental worst slack (`sta::worst_slack_scene`) read -413.7 ps on the r2 slice after some 20,000 swaps where every path read +5.2 ps. The ECO takes its figures from the paths and reads each database back in a new session.
