@@ -191,7 +191,7 @@ The plan of the Vt-swap ECO on the 1.0 final databases was reviewed against the 
      - high
      - A margin taken from the block-to-flat differences is 0 ps for r1 and 20.5 ps for the r2 slice, which is not on the flat worst path. The gap that matters is the ECO's timer against sign-off: the r2 top's report reads +17.9 ps where sign-off reads +16.3 ps, and port paths read 5 ps worse at sign-off.
      - Each level's margin is set from the ECO's timer against the 1.0 sign-off on the same database, for internal and port paths, with at least 10 ps on port paths (eco/leakage_settings.tcl). Flat timing runs on the ECO'd pair before the top's GDS.
-     - Margin table in runs/release_1_1.rst, ``make leakage-flat`` on both outlines
+     - Margin table in runs/leakage_eco.rst (``eco/leakage_margins.tcl``), ``make leakage-flat`` on both outlines
    * - DR-31
      - medium
      - Sign-off's ``power_mw`` is the workload power at TT, where cell leakage is about 0.15% of a slice's 102 mW, and slower flavors also have less input capacitance. Any single swap lowers it, so a goal on it passes an ECO that recovers almost no leakage.
@@ -206,4 +206,4 @@ The plan of the Vt-swap ECO on the 1.0 final databases was reviewed against the 
      - medium
      - The 1.0 release run's longest path was the r2 top, with its GDS at 3 h 44 min and its hand-off, sign-off and own checks after it, 5 h 9 min in all. The top's ECO comes after the top's GDS, so a limit of 5.5 hours leaves about 21 minutes for it.
      - The ECO steps are timed on the 1.0 databases first, and the schedule of ``make signoff`` is set from those times.
-     - Step times in runs/release_1_1.rst
+     - ECO step times and the projected schedule in runs/leakage_eco.rst, and the step times and memory of the release run (``steps.txt``, ``memory.txt``)

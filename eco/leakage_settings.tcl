@@ -1,7 +1,7 @@
 # Leakage ECO settings
 
 # Setup margin by level, outline and path group (ps), from the ECO's own
-# timer against the 1.0 sign-off on the 1.0 databases (runs/release_1_1.rst)
+# timer against the 1.0 sign-off on the 1.0 databases (runs/leakage_eco.rst)
 set setup_margin_ps {
   ras_slice {r1 {internal 5 port 10} r2 {internal 5 port 10}}
   ras_top {r1 {internal 5 port 12} r2 {internal 5 port 12}}
