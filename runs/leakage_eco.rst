@@ -378,4 +378,4 @@ The NETS and SPECIALNETS sections of each ECO'd DEF are identical to those of it
 Not run
 -------
 
-The release run of 1.1 (``make signoff`` of a clean checkout) has not been made, so the step times above come from these runs, not from a full schedule.
+The release run of 1.1 (``make signoff`` of a clean checkout) has not been made, so the step times above come from these runs, not from a full schedule. After these runs a comment of eco/leakage_settings.tcl was corrected, and the four ECO outputs in the build folder were taken as built from it (``ADOPT_INPUTS``) rather than built again. The release run builds everything afresh.
