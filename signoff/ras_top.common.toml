@@ -47,13 +47,13 @@ reason = "request, acknowledge and ready levels of the two four-phase handshakes
 scheme = "qualified"
 from = ["u_apb.settings_hold"]
 to = ["u_core_registers.staging_scale", "u_core_registers.staging_shape"]
-reason = "SHAPE and SCALE stay in settings_hold from the request until its acknowledge returns, and the core loads them on the synchronized request"
+reason = "settings_hold loads only on an edge before which the request has been low for a whole pclk cycle, so it is still whenever the core sees the synchronized request high, and the core loads it on that request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_registers.snapshot_data"]
 to = ["u_apb.groups_copy", "u_apb.points_copy"]
-reason = "the counters' snapshot stays still from the request until its acknowledge returns, and the APB side loads it on the synchronized request"
+reason = "snapshot_data loads only out of the core reset, with the request and the synchronized acknowledge both low, so it stays still from each request until its acknowledge returns. A core reset drops the request but keeps the data for at least 35 clk edges, longer than the APB side takes to see the request fall. The APB side loads on the synchronized request, and only on a request that it has seen low since its own reset"
 
 # A receive FIFO overrun, which the white-box occupancy checks report at once
 [[fault]]

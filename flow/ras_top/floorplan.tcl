@@ -70,10 +70,18 @@ odb::dbBox_create $region [expr {$center - 16000}] [expr {round($margin * 1000)}
   [expr {$center + 16000}] [expr {round(($margin + 16.0) * 1000)}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region crossing]
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_apb|u_core_registers|u_reset_sync)/} [$inst getName]]} {
-    $group addInst $inst
+foreach prefix {u_apb u_core_registers u_reset_sync_core u_reset_sync_apb} {
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix/ [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
   }
+  if {$members == 0} {
+    error "crossing region: no instance under $prefix"
+  }
+  puts "crossing region: $members instances under $prefix"
 }
 
 # Pins

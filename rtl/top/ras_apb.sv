@@ -1,7 +1,9 @@
 // APB registers and the APB side of both crossings. A write of CTRL or SCALE, the
 // APB reset and the core's ready flag being low each mark the settings for sending,
 // and a transfer starts once the last handshake has closed and the core is ready.
-// The counter snapshot is taken on its synchronized request and acknowledged at once.
+// The counter snapshot is taken on its synchronized request and acknowledged at once,
+// except for a request already waiting when the APB reset ends, which is only
+// acknowledged.
 module ras_apb (
     input  logic        pclk,
     input  logic        rst_n,
@@ -135,8 +137,10 @@ module ras_apb (
     // in reset, so the settings are sent again once it is ready.
     logic start;
 
+    // The core's ready flag reaches dirty one edge late, so it also counts as
+    // pending on its own, and PENDING never reads 0 beside a CORE_READY of 0.
     assign start = dirty & ~settings_request & ~ack_synced & ready_synced;
-    assign pending = dirty | settings_request;
+    assign pending = dirty | settings_request | ~ready_synced;
 
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
@@ -156,18 +160,25 @@ module ras_apb (
 
     // Snapshot capture
     // No snapshot crosses while the core is in reset, so the copies read zero
-    // then, as the core's own counters do.
+    // then, as the core's own counters do. A request that is already high when
+    // the APB reset ends carries counts from before that reset, so it is only
+    // acknowledged. request_seen_low marks that the request has been low since,
+    // and the copies load only after that.
+    logic request_seen_low;
+
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
             snapshot_ack <= 1'b0;
+            request_seen_low <= 1'b0;
             points_copy <= '0;
             groups_copy <= '0;
         end else begin
             snapshot_ack <= snapshot_request_synced;
+            request_seen_low <= request_seen_low | ~snapshot_request_synced;
             if (!ready_synced) begin
                 points_copy <= '0;
                 groups_copy <= '0;
-            end else if (snapshot_request_synced & ~snapshot_ack) begin
+            end else if (snapshot_request_synced & ~snapshot_ack & request_seen_low) begin
                 points_copy <= snapshot_data[31:0];
                 groups_copy <= snapshot_data[63:32];
             end

@@ -94,8 +94,12 @@ module ras_core_registers (
         end
     end
 
+    // The snapshot holds through a core reset, because the reset drops the
+    // request while the APB side may still be loading it. The reset lasts at
+    // least 35 clk edges, longer than the two pclk cycles the APB side takes to
+    // see the request fall.
     always_ff @(posedge clk) begin
-        if (~snapshot_request & ~ack_synced) begin
+        if (rst_n & ~snapshot_request & ~ack_synced) begin
             snapshot_data <= {groups, points};
         end
     end
