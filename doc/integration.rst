@@ -172,7 +172,7 @@ In scan shift every port has 4,500 ps in and out (45% of the period), against ``
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted asynchronously and must stay low over at least three rising edges of their own clock. Both clocks must run during and after a reset. The release is synchronized inside the unit, so the chip may release either reset at any time. ``presetn`` alone leaves the core running on its last settings until the APB side has sent its reset values. The unit accepts points only after both resets have been released and the APB side has sent its settings to the core, and ``pt_ready`` stays low until then (Pompeion-RAS interface, Resets, gives the bound). ``px_valid`` falls when a core reset takes effect, so the output block must drop a partial group when ``rst_n`` is asserted, because the next ``px_last`` belongs to a new group.
+``rst_n`` and ``presetn`` may be asserted asynchronously and must stay low over at least three rising edges of their own clock. Both clocks must run during and after a reset. The release is synchronized inside the unit, so the chip may release either reset at any time. ``presetn`` alone leaves the core running on its last settings until the APB side has sent its reset values. After a core reset, the unit accepts points only after both resets have been released and the APB side has sent its settings to the core, and ``pt_ready`` stays low until then (Pompeion-RAS interface, Resets, gives the bound). ``px_valid`` falls when a core reset takes effect, so the output block must drop a partial group when ``rst_n`` is asserted, because the next ``px_last`` belongs to a new group.
 
 Neighbors
 ---------

@@ -189,7 +189,7 @@ Every slice walks one 2x2 quad per cycle with its four lanes, so the unit handle
 APB registers
 -------------
 
-APB transfers follow the AMBA 3 APB protocol. ``apb_pready`` is high in every access phase while the APB side is out of reset, so every transfer takes two ``pclk`` cycles. The APB side is in reset from the third ``pclk`` edge after ``presetn`` falls to the fourth edge after it rises, and ``apb_pready`` is low throughout. ``apb_paddr[1:0]`` is ignored. Unused bits read as zero and ignore writes.
+APB transfers follow the AMBA 3 APB protocol. ``apb_pready`` is high in every access phase while the APB side is out of reset, so every transfer takes two ``pclk`` cycles. The APB side is in reset, and ``apb_pready`` is low, at every ``pclk`` edge from the third after ``presetn`` falls to the fourth after it rises. ``apb_paddr[1:0]`` is ignored. Unused bits read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ APB transfers follow the AMBA 3 APB protocol. ``apb_pready`` is high in every ac
    * - 0x010
      - ``GROUPS``
      - RO
-     - pixel words with ``px_last`` sent since the core reset, wrapping
+     - pixel words with ``px_last`` taken (``px_valid`` and ``px_ready`` high) since the core reset, wrapping
      - 0
    * - 0x014
      - ``ID``
@@ -233,13 +233,13 @@ APB transfers follow the AMBA 3 APB protocol. ``apb_pready`` is high in every ac
 
 A read or write of any other address, and a write of a read-only register, completes with ``apb_pslverr`` high, changes nothing and reads zero.
 
-``PENDING`` is high from the access phase of a write to ``CTRL`` or ``SCALE`` until the core's staging copy holds the written value, and while the settings are being sent again after either reset. A group whose start word is accepted after software has read ``PENDING`` as 0 uses the values written before that read. A group accepted while ``PENDING`` is high uses either the old or the new values (the order is free), never a mix, because the two registers travel together. Of several writes to one register while ``PENDING`` is high, the last one reaches the core, and the earlier ones may or may not be seen.
+``PENDING`` is high from the access phase of a write to ``CTRL`` or ``SCALE`` until the core's staging copy holds the written value, and while the settings are being sent again after either reset. A group whose start word is accepted after software has read ``PENDING`` as 0 uses the values written before that read. A group accepted while ``PENDING`` is high uses the values of one transfer, older or newer (the order is free). Writes to ``CTRL`` and ``SCALE`` in separate accesses may travel in separate transfers, so such a group can use a new ``SHAPE`` with the old ``SCALE``. Of several writes to one register while ``PENDING`` is high, the last one reaches the core, and the earlier ones may or may not be seen.
 
 ``CORE_READY`` is the core's out-of-reset flag seen through a synchronizer, so it follows the core by up to three ``pclk`` cycles.
 
-``POINTS`` and ``GROUPS`` count in the ``clk`` domain and are copied to the APB side continuously. A read returns a copy that is at most 16 ``pclk`` cycles old. Both read as zero while ``CORE_READY`` is 0.
+``POINTS`` and ``GROUPS`` count in the ``clk`` domain and are copied to the APB side continuously. A read returns a copy that is at most 16 ``pclk`` cycles old at the edge that completes it. Both read as zero while ``CORE_READY`` is 0. After ``presetn`` alone both read as zero until the first copy taken after that reset, which arrives within 16 ``pclk`` cycles of the APB side leaving reset.
 
-An access whose setup phase falls inside ``presetn`` completes, once the reset ends, as an access to the registers' reset values, and whether a write completed this way takes effect is left free, so software must not rely on it.
+An access whose access phase reaches the third ``pclk`` edge after ``presetn`` falls completes once the reset ends, as an access to the registers' reset values, and whether a write completed this way takes effect is left free, so software must not rely on it.
 
 Resets
 ------
@@ -287,7 +287,7 @@ The top and each slice talk over registered, credit-controlled buses on the slic
      - core clock, never registered at the boundary
    * - ``rst_n``
      - in
-     - synchronous reset, active low, registered on both sides of the boundary
+     - synchronous reset, active low, registered on both sides of the boundary, low over at least 36 rising edges of ``clk`` (the top's stretch holds it longer)
    * - ``bc_valid``, ``bc_data[90:0]``
      - in
      - broadcast word, one a cycle at most
@@ -299,7 +299,7 @@ The top and each slice talk over registered, credit-controlled buses on the slic
      - readout word, one a cycle at most
    * - ``rs_credit``
      - in
-     - one pulse per word that the top can take
+     - one credit for each cycle that it is high; a slice holds up to 15
    * - ``scan_en``, ``test_mode``
      - in
      - buffered, never registered at the boundary
@@ -341,7 +341,7 @@ Broadcast words. Coordinates are relative to the slice's own tile, whose left ed
      - ``shape``
      - in a group start word only: 0 Gaussian, 1 box
 
-A point goes to every slice whose quad columns 0 to 7 meet ``qx0`` to ``qx1``. Group starts and group ends go to all four slices, and their fields other than ``kind`` and ``shape`` are zero. The top sends a word to a slice only while it holds a credit for it. Each slice's point FIFO has 16 entries. Group markers are folded into the token of the next point as they are written, and the slice returns one credit for every broadcast word that a token carries when the walker takes that token. After its reset and bank clear a slice returns 16 credits, one per cycle, and the top's credit counters restart at zero. The first credit leaves the slice 130 edges after the slice first sees its ``rst_n`` high.
+A point goes to every slice whose quad columns 0 to 7 meet ``qx0`` to ``qx1``. Group starts and group ends go to all four slices, and their fields other than ``kind`` and ``shape`` are zero. The top sends a word to a slice only while it holds a credit for it. Each slice's point FIFO has 16 entries. Group markers are folded into the token of the next point as they are written, and the slice returns one credit for every broadcast word that a token carries when the walker takes that token. After its reset and bank clear a slice returns 16 credits, one per cycle, and the top's credit counters restart at zero. The top first samples ``bc_credit`` high at the 130th ``clk`` edge after the first edge that samples the slice's ``rst_n`` high.
 
 The slice relies on the top for a well-formed stream. Every group is a start, its points and an end, no point arrives outside a group, every point has ``qx0`` at most 7 and ``qx1`` at least 0, and the box bounds ``dx`` and ``dy`` to 536. The slice has no discard logic of its own.
 

@@ -16,15 +16,15 @@ The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fr
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in all four sign-offs |
 | same-pixel stalls, dense overlap | 0 | 0: the dense run is walker-bound, and each slice's third group is spaced from the one before at `px_last` by exactly its quads (1,227 cycles for 1,227 quads); a planted one-cycle stall per group reads 4 and fails the run | bench `+test=dense` and `[[fault]]` walker_stall_spacing5, `ras_slice-r1` and `-r2` |
-| setup at SS, 0.909 ns | slack at least 0 | r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top +16.3 ps, flat +17.8 ps | sign-off slack of each level; `make flat-timing` |
-| hold at FF | slack at least 0 | r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top +9.8 ps, flat +9.8 ps | sign-off slack of each level; `make flat-timing` |
+| setup at SS, 0.909 ns | slack at least 0 | estimate, r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top +16.3 ps, flat +17.8 ps | sign-off slack of each level; `make flat-timing` |
+| hold at FF | slack at least 0 | estimate, r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top +9.8 ps, flat +9.8 ps | sign-off slack of each level; `make flat-timing` |
 | clock to the four slice pins | within 10 ps | r1 170.3 to 176.7 ps (6.4 ps), r2 178.1 to 182.4 ps (4.3 ps) | trim stage log of each top (8_3_trim.log) |
 | clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 454.6 ps at SS with the late derate, skew 84.5 ps at SS and 72.9 ps at FF; r2: 474.3 ps, skew 68.4 and 73.1 ps; over 28,298 sinks | `make flat-timing` |
 | SLVT share | at most 28% of cells | r1: slice 25.1%, top 18.0%; r2: slice 25.6%, top 17.8% (routed) | `make vt-share VT_STAGE=9_final` |
 | slice utilization | 50% at the start | 49.4% placed, 52% routed (r1) | floorplan check, final report |
 | outline at RTL freeze | slice 13,364 um2, unit 77,186 um2 | r1 13,363 and 77,186 um2, r2 12,458 and 73,273 um2 | sign-off goal `die_area_um2` |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | r1: slice 1.19%, top 1.19%; r2: slice 1.12%, top 1.24% | sign-off ir |
+| static IR drop | 1.5% slice, 1.5% top | estimate, r1: slice 1.19%, top 1.19%; r2: slice 1.12%, top 1.24% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
 | DRC, LVS | clean | both levels of both outlines clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
 | coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% | sign-off coverage, mutants (`ras_slice-r1`, `ras_top-r1`) |
@@ -32,6 +32,8 @@ The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fr
 | hold buffers | | top r1 4,798, r2 5,147; slice r1 1,872, r2 1,288 | stage logs, counted in runs/chains_one_flow.rst |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized, 30,810 routed (r1) | sign-off synth_cells, final report |
 | cells, top | estimate 17,000 (corrected to 37,000) | 36,261 synthesized, 42,922 routed (r1) | sign-off synth_cells, vt-share |
+
+The setup and hold figures, flat timing included, are estimates, because the register files have only a typical view, which timing uses with a 10% derate. The IR drop is an estimate too, because it takes 5 mW for each SRAM macro.
 
 ## Release 1.1: leakage ECO (not yet released)
 
