@@ -90,9 +90,12 @@ if [[ $mode == adopt ]]; then
 fi
 
 if [[ ! -f $record || "$(< "$record")" != "$text"$'\n'"built $built" ]]; then
+    # Two sub-makes of one outline can reach the same record at once, so each
+    # writes a file of its own and renames it.
     mkdir -p "$(dirname "$record")"
-    printf '%s\nbuilt %s\n' "$text" "$built" > "$record.new"
-    mv "$record.new" "$record"
+    scratch=$(mktemp "$record.XXXXXX")
+    printf '%s\nbuilt %s\n' "$text" "$built" > "$scratch"
+    mv -f "$scratch" "$record"
 fi
 
 # Record dated with the output when current, later than it otherwise
