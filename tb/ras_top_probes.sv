@@ -142,6 +142,86 @@ module ras_receive_fifo_checks (
 
 endmodule
 
+// Snapshot crossing. The APB side may load the core's snapshot word on any
+// pclk edge while its synchronized request is high and its acknowledge low,
+// so the word must hold still over that time, core resets included. The APB
+// reset forces the acknowledge low but loads nothing, so the request counts
+// as open only while the APB side is out of reset. Both clocks' edges are
+// watched, and each sample is the value held up to the edge.
+module ras_snapshot_probe (
+  input logic clk,
+  input logic pclk,
+  input logic core_reset_n,
+  input logic apb_reset_n,
+  input logic request,
+  input logic request_synced,
+  input logic ack,
+  input logic [63:0] data
+);
+
+  bit armed = 1'b0;
+  int apb_reset_edges = 0;
+  bit open_before = 1'b0;
+  logic [63:0] data_before;
+  bit request_before = 1'b0;
+  bit ack_before = 1'b0;
+  bit running_before = 1'b0;
+  bit reset_acted = 1'b0;
+
+  initial
+    ras_probe_pkg::snapshot_bound = 1'b1;
+
+  // The APB side's handshake flops start at random, so the check waits for
+  // the APB reset to clear them and for the first core reset to act
+  always @(posedge pclk) begin
+    if (apb_reset_n === 1'b0)
+      apb_reset_edges++;
+  end
+
+  // Word held while the request is open
+  always @(posedge clk or posedge pclk) begin
+    bit open;
+    open = apb_reset_n === 1'b1 && request_synced === 1'b1 && ack === 1'b0;
+    if (armed && open && open_before && data !== data_before) begin
+      if (core_reset_n === 1'b0)
+        $error("snapshot_data changed from %016h to %016h while the APB side's request was open, in a core reset that acted %0d clk edges after the request rose",
+               data_before, data, ras_probe_pkg::snapshot_reset_offset);
+      else
+        $error("snapshot_data changed from %016h to %016h while the APB side's request was open", data_before, data);
+    end
+    open_before = open;
+    data_before = data;
+    armed = armed || (ras_probe_pkg::checks_enabled && apb_reset_edges >= 3);
+  end
+
+  // Handshake events, for the run that aims core resets at the handshake
+  always @(posedge clk) begin
+    longint now;
+    bit open;
+    ras_probe_pkg::snapshot_edge++;
+    now = ras_probe_pkg::snapshot_edge;
+    open = apb_reset_n === 1'b1 && request_synced === 1'b1 && ack === 1'b0;
+
+    // Open on the edge after a reset acts, where a reload would land
+    if (reset_acted && open)
+      ras_probe_pkg::snapshot_open_resets++;
+    reset_acted = 1'b0;
+
+    if (request === 1'b1 && !request_before)
+      ras_probe_pkg::snapshot_rise = now - 1;
+    if (ack === 1'b0 && ack_before)
+      ras_probe_pkg::snapshot_ack_fall = now;
+    if (core_reset_n === 1'b0 && running_before) begin
+      ras_probe_pkg::snapshot_reset_offset = int'(now - ras_probe_pkg::snapshot_rise);
+      reset_acted = 1'b1;
+    end
+    request_before = request === 1'b1;
+    ack_before = ack === 1'b1;
+    running_before = core_reset_n === 1'b1;
+  end
+
+endmodule
+
 bind ras_walker ras_walker_probe u_stall_probe (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -182,4 +262,15 @@ bind ras_receive_fifo ras_receive_fifo_checks u_occupancy_checks (
   .write_valid (write_valid),
   .pop         (pop),
   .count       (count)
+);
+
+bind ras_top ras_snapshot_probe u_snapshot_probe (
+  .clk            (clk),
+  .pclk           (pclk),
+  .core_reset_n   (core_reset_n),
+  .apb_reset_n    (apb_reset_n),
+  .request        (u_core_registers.snapshot_request),
+  .request_synced (u_apb.snapshot_request_synced),
+  .ack            (u_apb.snapshot_ack),
+  .data           (u_core_registers.snapshot_data)
 );

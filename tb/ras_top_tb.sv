@@ -19,6 +19,14 @@ package ras_probe_pkg;
   bit walker_bound [4] = '{default: 1'b0};
   walk_t walks [4][$];
 
+  // Counter snapshot handshake, counted in clk edges
+  bit snapshot_bound = 1'b0;
+  longint snapshot_edge = 0;
+  longint snapshot_ack_fall = -1;
+  longint snapshot_rise = -1;
+  int snapshot_reset_offset = -1;
+  int snapshot_open_resets = 0;
+
 endpackage
 
 module ras_top_tb;
