@@ -73,6 +73,7 @@ module ras_top_tb;
 
   // Run selection and results
   string test_name;
+  string then_name;
   int seed;
   real period_ns;
   real clk_period;
@@ -456,6 +457,33 @@ module ras_top_tb;
     return (at - presetn_rise_time) < 4.0 * PCLK_PERIOD;
   endfunction
 
+  // After presetn alone both counter copies read zero until the first copy
+  // taken after it, which lands within 16 pclk cycles of the release on the
+  // fourth edge. A read set up back to back after that copy completes by the
+  // 23rd edge after presetn rises.
+  localparam int COPY_EDGE_BOUND = 4 + COUNTER_AGE + 3;
+  bit copy_read = 1'b0;
+  realtime copy_deadline = -1.0;
+  longint counts_at_apb_reset [2];
+
+  always @(negedge presetn) begin
+    copy_read = 1'b0;
+    copy_deadline = -1.0;
+    counts_at_apb_reset = counts;
+  end
+
+  always @(posedge presetn) begin
+    int generation;
+    generation = apb_generation;
+    @(posedge pclk);
+    if (presetn && generation == apb_generation)
+      copy_deadline = $realtime + (COPY_EDGE_BOUND - 1) * PCLK_PERIOD;
+  end
+
+  function automatic bit copy_pending(logic [31:0] value, realtime at);
+    return value === 32'h0 && !copy_read && at <= copy_deadline + 0.001;
+  endfunction
+
   function automatic void flush_core();
     ras_probe_pkg::checks_enabled = 1'b1;
     expected_groups.delete();
@@ -751,13 +779,15 @@ module ras_top_tb;
         if (expect_high && read_data[1] !== 1'b1)
           fail("STATUS.CORE_READY is low while the core is running");
       end
-      3: if (expect_low ? read_data !== 0 : !count_seen(0, longint'(read_data), at - COUNTER_AGE * PCLK_PERIOD, at))
+      3: if (expect_low ? read_data !== 0 : !(copy_pending(read_data, at) || count_seen(0, longint'(read_data), at - COUNTER_AGE * PCLK_PERIOD, at)))
            fail($sformatf("POINTS reads %0d, not a count of the last %0d pclk cycles (now %0d)", read_data, COUNTER_AGE, counts[0]));
-      4: if (expect_low ? read_data !== 0 : !count_seen(1, longint'(read_data), at - COUNTER_AGE * PCLK_PERIOD, at))
+      4: if (expect_low ? read_data !== 0 : !(copy_pending(read_data, at) || count_seen(1, longint'(read_data), at - COUNTER_AGE * PCLK_PERIOD, at)))
            fail($sformatf("GROUPS reads %0d, not a count of the last %0d pclk cycles (now %0d)", read_data, COUNTER_AGE, counts[1]));
       default: if (read_data !== ID_VALUE)
            fail($sformatf("ID reads %08h", read_data));
     endcase
+    if ((index == 3 || index == 4) && read_data !== 32'h0)
+      copy_read = 1'b1;
   endfunction
 
   // One transfer: setup from now, access until apb_pready
@@ -1185,6 +1215,19 @@ module ras_top_tb;
       @(posedge clk);
       if (traffic_enabled && send_words.size() < 8 && expected_groups.size() < traffic_depth)
         push_random_group(traffic_points, traffic_noisy);
+    end
+  end
+
+  // Stray point words between the groups keep POINTS moving every few cycles
+  int trickle_gap = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (trickle_gap > 0 && send_words.size() < 8) begin
+        push_point(random_point(0, 0, register_scale));
+        wait_clk(random_range(1, trickle_gap));
+      end
     end
   end
 
@@ -2157,6 +2200,272 @@ module ras_top_tb;
     check_counters();
   endtask
 
+  // Crossing tests. Each one starts from power-up when it runs alone, or
+  // from the quiet state that the run before it left, and all share the
+  // closing checks. Every task below is inlined at each call, so the tests
+  // keep to one call site of each APB access.
+  task automatic run_crossing(input string name);
+    watchdog_cycles = cycle + 120000;
+    if (cycle == 0) begin
+      power_up();
+    end else begin
+      traffic_enabled = 1'b0;
+      apb_background = 1'b0;
+      apb_background_writes = 1'b0;
+      probe_enabled = 1'b0;
+      pt_gap_percent = 0;
+      px_mode = PX_ALWAYS;
+      drain();
+      wait_ready();
+    end
+    case (name)
+      "status_reset": status_sweep();
+      "counter_copy": counter_sweep();
+      default: snapshot_sweep();
+    endcase
+    traffic_enabled = 1'b0;
+    pt_gap_percent = 0;
+    px_mode = PX_ALWAYS;
+    settle();
+    strict_group(4);
+    drain();
+    check_counters();
+  endtask
+
+  // STATUS read back to back across core resets of 3 to 300 edges, each
+  // falling at its own phase against the reads
+  task automatic status_sweep();
+    int lengths [12] = '{3, 4, 5, 6, 8, 12, 20, 35, 60, 100, 200, 300};
+    for (int round = 0; round < 48; round++)
+      status_across_reset(lengths[round % 12], 0.15 + 0.5 * ((7 * round) % 40));
+  endtask
+
+  // The reset falls once STATUS reads 2. Once CORE_READY reads 0, PENDING
+  // must read 1 until the settings have been sent again, so a read of 0
+  // fails, and so does PENDING falling before CORE_READY has risen.
+  task automatic status_across_reset(input int low_edges, input real phase);
+    logic [31:0] status;
+    string seen;
+    bit fired;
+    bit reset_seen;
+    bit resent;
+    fired = 1'b0;
+    reset_seen = 1'b0;
+    resent = 1'b0;
+    seen = "";
+    for (int read = 0; read < SETTLE_POLLS && !resent; read++) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (!fired) begin
+        if (status === 32'h2) begin
+          seen = "2";
+          fired = 1'b1;
+          fork
+            begin
+              #(phase - DRIVE_SKEW);
+              rst_n = 1'b0;
+              repeat (low_edges)
+                @(posedge clk);
+              #(random_phase(clk_period));
+              rst_n = 1'b1;
+            end
+          join_none
+        end
+      end else begin
+        seen = {seen, $sformatf(" %0d", status)};
+        if (status[1] === 1'b0) begin
+          if (status[0] !== 1'b1)
+            fail($sformatf("STATUS reads %0d after CORE_READY fell in a core reset of %0d clk edges, before the settings were sent again",
+                           status, low_edges));
+          reset_seen = 1'b1;
+        end else if (reset_seen && status[0] === 1'b0) begin
+          resent = 1'b1;
+        end
+      end
+    end
+    $display("  status_reset: rst_n low over %0d clk edges, %0.2f ns after a read: STATUS %s", low_edges, phase, seen);
+    if (!fired)
+      fail("STATUS never read 2 before a core reset");
+    else if (!reset_seen)
+      fail($sformatf("STATUS never read CORE_READY as 0 across a core reset of %0d clk edges", low_edges));
+    else if (!resent)
+      fail($sformatf("STATUS.PENDING still high %0d reads after a core reset of %0d clk edges", SETTLE_POLLS, low_edges));
+    wait (rst_n === 1'b1);
+    wait_ready();
+  endtask
+
+  // POINTS and GROUPS read back to back from the first access after presetn
+  // alone, held for 20 to 1,000 pclk cycles while points and groups flow.
+  // check_access holds every read to the counts of the last 16 pclk cycles,
+  // and allows zero only before the first copy after the reset. The first
+  // non-zero read must complete by edge COPY_EDGE_BOUND after presetn rises.
+  task automatic counter_sweep();
+    int lengths [8] = '{20, 1000, 33, 250, 64, 500, 130, 21};
+    traffic_points = 20;
+    traffic_noisy = 1'b1;
+    traffic_depth = 3;
+    pt_gap_percent = 30;
+    pt_gap_max = 6;
+    px_mode = PX_ALWAYS;
+    traffic_enabled = 1'b1;
+    trickle_gap = 12;
+    for (int round = 0; round < 8; round++) begin
+      wait_clk(random_range(600, 1500));
+      while (counts[1] == 0)
+        @(posedge clk);
+      while (apb_busy)
+        @(posedge pclk);
+      @(posedge pclk);
+      #(random_phase(PCLK_PERIOD));
+      apb_reset_now(lengths[round]);
+      counter_reads(lengths[round], round % 3);
+    end
+    trickle_gap = 0;
+  endtask
+
+  string counter_names [3] = '{"POINTS", "GROUPS", "POINTS and GROUPS"};
+
+  function automatic logic [11:0] counter_address(int pattern, int read);
+    if (pattern == 0 || (pattern == 2 && read % 2 == 0))
+      return ADDRESS_POINTS;
+    return ADDRESS_GROUPS;
+  endfunction
+
+  // The first access is set up after the second edge after presetn rises,
+  // is refused on the fourth and completes on the fifth. The rest follow
+  // back to back, completing on every second edge.
+  task automatic counter_reads(input int low_cycles, input int pattern);
+    logic [31:0] value;
+    logic [11:0] address;
+    realtime first_edge;
+    int first_nonzero;
+    string seen;
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    first_edge = $realtime;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    address = counter_address(pattern, 0);
+    psel_drive = 1'b1;
+    penable_drive = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    penable_drive = 1'b1;
+    @(posedge pclk);
+    if (apb_pready !== 1'b0)
+      fail("apb_pready is high on the fourth pclk edge after presetn rose");
+    @(posedge pclk);
+    value = apb_prdata;
+    if (apb_pready !== 1'b1)
+      fail("the first access after presetn did not complete in its first cycle out of reset");
+    else
+      check_access(1'b0, address, 32'h0, value, apb_pslverr, $realtime);
+    #(DRIVE_SKEW);
+    psel_drive = 1'b0;
+    penable_drive = 1'b0;
+    apb_busy = 1'b0;
+    first_nonzero = (value !== 32'h0) ? 5 : 0;
+    seen = $sformatf("%0d", value);
+
+    for (int read = 1; read < 30; read++) begin
+      int completed;
+      address = counter_address(pattern, read);
+      apb_read(address, value);
+      completed = $rtoi(($realtime - DRIVE_SKEW - first_edge) / PCLK_PERIOD + 0.5) + 1;
+      if (first_nonzero == 0 && value !== 32'h0)
+        first_nonzero = completed;
+      if (read < 12)
+        seen = {seen, $sformatf(" %0d", value)};
+    end
+    $display("  counter_copy: presetn low over %0d pclk edges, counts %0d and %0d when it fell, %s reads from edge 5: %s, first non-zero on edge %0d",
+             low_cycles, counts_at_apb_reset[0], counts_at_apb_reset[1], counter_names[pattern], seen, first_nonzero);
+    if (first_nonzero == 0 || first_nonzero > COPY_EDGE_BOUND)
+      fail($sformatf("the first non-zero counter read after presetn completes on edge %0d, later than edge %0d", first_nonzero, COPY_EDGE_BOUND));
+  endtask
+
+  // Core resets aimed across the counter snapshot's handshake. For each
+  // length, the reset acts at every clk offset from 1 to 44 after the core
+  // raises its request and loads the word. The probe sees the APB
+  // acknowledge fall, after which the request rises on the second clk edge,
+  // and reports the offset at which each reset acted. Without the probe
+  // the resets fall at the same offsets from an arbitrary edge, and only
+  // the ports are judged.
+  task automatic snapshot_sweep();
+    int lengths [3] = '{3, 5, 40};
+    int offsets;
+    bit aimed;
+    offsets = 44;
+    aimed = ras_probe_pkg::snapshot_bound;
+    if (!aimed)
+      $display("  snapshot_reset: the probe is not bound, so the resets are not aimed at the handshake");
+    foreach (lengths[l]) begin
+      bit reached [int];
+      int open_start;
+      int missing;
+      open_start = ras_probe_pkg::snapshot_open_resets;
+      for (int offset = 1; offset <= offsets; offset++) begin
+        // Counters away from zero, so a reload of the cleared counters shows
+        for (int i = 0; i < 3; i++)
+          push_point(random_point(0, 0, register_scale));
+        wait_sent();
+        wait_clk(8);
+
+        // rst_n falls after edge ack_fall + offset - 1 and acts two edges after the next
+        if (aimed) begin
+          longint fall;
+          fall = ras_probe_pkg::snapshot_ack_fall;
+          do begin
+            @(posedge clk);
+            #(DRIVE_SKEW);
+          end while (ras_probe_pkg::snapshot_ack_fall == fall);
+          while (ras_probe_pkg::snapshot_edge < ras_probe_pkg::snapshot_ack_fall + offset - 1) begin
+            @(posedge clk);
+            #(DRIVE_SKEW);
+          end
+        end else begin
+          wait_clk(offset);
+          #(DRIVE_SKEW);
+        end
+        #(clk_period * random_range(100, 600) / 1000.0);
+        rst_n = 1'b0;
+        core_reset_rise(lengths[l]);
+        if (aimed)
+          reached[ras_probe_pkg::snapshot_reset_offset] = 1'b1;
+        wait_ready();
+      end
+      if (aimed) begin
+        missing = 0;
+        for (int offset = 1; offset <= offsets; offset++)
+          missing += reached.exists(offset) ? 0 : 1;
+        $display("  snapshot_reset: rst_n low over %0d clk edges, %0d of offsets 1 to %0d reached, %0d resets acted with the APB side's request open on the next edge",
+                 lengths[l], offsets - missing, offsets, ras_probe_pkg::snapshot_open_resets - open_start);
+        if (missing > 0)
+          fail($sformatf("snapshot_reset: %0d offsets from the request's rise were not reached with rst_n low over %0d edges", missing, lengths[l]));
+        if (ras_probe_pkg::snapshot_open_resets == open_start)
+          fail($sformatf("snapshot_reset: no reset of %0d edges acted while the APB side's request was open", lengths[l]));
+      end
+    end
+  endtask
+
+  task automatic run_named(input string name);
+    case (name)
+      "workload": run_workload();
+      "dense": run_dense();
+      "reset_core": run_reset_core();
+      "credit_sweep": run_credit_sweep();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      "apb": run_apb();
+      "settings": run_settings();
+      "markers": run_markers();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      "status_reset", "counter_copy", "snapshot_reset": run_crossing(name);
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   // Verdict
 
   function automatic void report_and_finish();
@@ -2172,6 +2481,7 @@ module ras_top_tb;
 
   initial begin
     int failures;
+    string names [$];
     errors = 0;
     first_error = "";
     cycle = 0;
@@ -2286,20 +2596,16 @@ module ras_top_tb;
     end
 
     $display("  run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
-    case (test_name)
-      "workload": run_workload();
-      "dense": run_dense();
-      "reset_core": run_reset_core();
-      "credit_sweep": run_credit_sweep();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "apb": run_apb();
-      "settings": run_settings();
-      "markers": run_markers();
-      "backpressure": run_backpressure();
-      "random": run_random();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // The bench is limited to twelve runs, so a second test can follow in the same run.
+    // One call site keeps Verilator from inlining every test twice.
+    names.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name))
+      names.push_back(then_name);
+    foreach (names[i]) begin
+      if (i > 0)
+        $display("  then run %s", names[i]);
+      run_named(names[i]);
+    end
     if (expected_groups.size() > 0)
       fail($sformatf("%0d complete groups were never output", expected_groups.size()));
     report_and_finish();
