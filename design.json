@@ -71,11 +71,11 @@
       "+test=dense",
       "+test=reset_core",
       "+test=credit_sweep",
-      "+test=reset_apb",
+      "+test=reset_apb +then=counter_copy",
       "+test=reset_both",
       "+test=apb",
-      "+test=settings",
-      "+test=markers",
+      "+test=settings +then=status_reset",
+      "+test=markers +then=snapshot_reset",
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2"
