@@ -500,3 +500,16 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 6,846
      - 43,274
      - leakage_eco.rst
+   * - 41
+     - ``ras_top`` r1
+     - crossing repair (``STATUS``, counter copies, snapshot hold, crossing region), with the slice of the release 1.1 build
+     - placement
+     - 0
+     - +81.7
+     - 0
+     - +3.6
+     - not run
+     - not run
+     - 5,989
+     - 35,744
+     - crossing_repair.rst
