@@ -1,7 +1,7 @@
 Release run of 1.1: make signoff of a clean checkout
 ====================================================
 
-Release 1.1 comes from one ``make signoff`` run of commit 7f03d6d, with the r2 half finished by hand after two failures. The checkout was a fresh clone on a machine whose cache held no earlier build, and its ``build`` link pointed at an empty folder. Every level was built from the RTL to GDS as for 1.0, the leakage ECO then ran on each level's final database, and the four ECO configurations were signed off with ``--release``. The command was::
+Release 1.1 comes from one ``make signoff`` run of commit 7f03d6d, whose r2 half was finished by a second invocation after two failures. The checkout was a fresh clone on a machine whose cache held no earlier build, and its ``build`` link pointed at an empty folder. Every level was built from the RTL to GDS as for 1.0, the leakage ECO then ran on each level's final database, and the four ECO configurations were signed off with ``--release``. The command was::
 
    make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release
 
@@ -76,13 +76,37 @@ The times are those in ``build/signoff/make/times.txt`` (UTC, 2026-12-27), each 
    * - ``ras_slice-r2-leakage`` sign-off (second invocation)
      - 13:36:44
      - 1 h 12 min, 7.2 GB
-     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed (a first start, 11:24 to 11:39, was ended for memory)
    * - r1 own checks
      - 13:48:18
      - 44 min, 1.8 GB
      - pass (the scan shift was held from 13:10 to 13:41, see Memory)
+   * - r2 top to GDS (second invocation)
+     - 13:57:09
+     - 3 h 03 min, 19.5 GB
+     - built (the first route was ended by the memory limit at 10:37)
+   * - r2 top ECO, flat timing and GDS (second invocation)
+     - 14:26:10
+     - 29 min, 2.1 GB
+     - built, FLAT PASS
+   * - r2 hand-off (second invocation)
+     - 14:32:26
+     - 6 min, 1.7 GB
+     - built
+   * - r2 own checks (second invocation)
+     - 14:42:08
+     - 9 min, 1.8 GB
+     - pass
+   * - ``ras_top-r1-leakage`` sign-off
+     - 14:47:10
+     - 1 h 43 min, 10.2 GB
+     - SIGNOFF PASS, 32 passed
+   * - leakage-pins-compare (second invocation)
+     - 14:50:21
+     - 0 min, 0.7 GB
+     - pass, 310 top pins and 231 slice pins
 
-The run started at 08:24:10. When this record was written, at 14:05, the r2 top's ECO, hand-off and sign-off, the r1 top's sign-off and the r2 own checks had not ended. Without the two failures the projection was 5 h 10 to 5 h 30 (runs/leakage_eco.rst). The r2 top lost 37 min in its killed route, and the machine ran slower than the one of the 1.0 release: the r1 slice's GDS and views came 77 min after the start against 57 min then, beside Verilator builds of other work.
+The run started at 08:24:10. When this record was written, at 14:50, the r2 top's sign-off had not ended. Without the two failures the projection was 5 h 10 to 5 h 30 (runs/leakage_eco.rst). The r2 top lost 37 min in its killed route, and the machine ran slower than the one of the 1.0 release: the r1 slice's GDS and views came 77 min after the start against 57 min then, beside Verilator builds of other work.
 
 Databases
 ---------
@@ -98,6 +122,7 @@ Every sign-off ran with ``--release``, so no item could stay open and every ``[[
 
    SIGNOFF PASS ras_slice-r1-leakage: 30 passed; not applicable: lock, antenna, rebuilt, levels
    SIGNOFF PASS ras_slice-r2-leakage: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS ras_top-r1-leakage: 32 passed; not applicable: lock, antenna
 
 The lock check reported "there is no ../shared/lock, so nothing was compared", because the clone lay where the lock's folder is not its parent's neighbor. ``signoff lock`` in the same clone, with that folder linked beside it, printed ``LOCK PASS`` (3 locked files unchanged).
 
@@ -107,51 +132,79 @@ The lock check reported "there is no ../shared/lock, so nothing was compared", b
    * - figure
      - ``ras_slice-r1-leakage``
      - ``ras_slice-r2-leakage``
+     - ``ras_top-r1-leakage``
+     - ``ras_top-r2-leakage``
    * - setup slack at SS (ps)
      - +5.1
      - +5.2
+     - +5.7
+     - running
    * - hold slack at FF (ps)
      - +14.8
      - +14.2
+     - +18.5
+     - running
    * - static IR drop
      - 1.19%
      - 1.12%
+     - 1.18%
+     - running
    * - power, workload at TT (mW)
      - 101.85
      - 101.87
+     - 465.82
+     - running
    * - cells resized, moved, nets rerouted against 1.0
      - 13,084, 0, 0
-     - 12,884, 0, 0
+     - 12,875, 0, 0
+     - 20,831, 0, 0
+     - running
    * - lines and branches covered
      - 100.0%, 99.4%
      - 100.0%, 99.4%
+     - 99.8%, 99.3%
+     - running
    * - mutants caught, all and control
      - 93.3%, 90.0%
      - 93.3%, 90.0%
+     - 96.7%, 85.0%
+     - running
    * - throughput (samples/cycle), same-pixel stalls
      - 16, 0
      - 16, 0
+     - 16, 0
+     - running
    * - router violations
      - 0
      - 0
+     - 0
+     - running
 
 Own checks
 ----------
 
-Each own check ran on the ECO'd databases in the order of ``scripts/signoff.mk``. The lines are those that the run printed for r1.
+Each own check ran on the ECO'd databases in the order of ``scripts/signoff.mk``, and passed. The lines are those that the run printed.
 
 .. code-block:: text
 
-   floorplan check, slice and top: PASS utilization, keep-outs, pin-sides, macros, chains,
-      chain-balance, chain-order, routing-layers
-   flat timing (in the top's ECO step): setup +5.10 ps at SS, hold +6.10 ps at FF; clk latest 454.5 ps
-      at SS, skew 84.5 ps at SS and 73.0 ps at FF, over 28,154 sinks; FLAT PASS at SS and FF, func and shift
-   SCAN PASS 13 chains, longest 2436
-   FOUR-STATE PASS words=1024
-   slice cells 30810: LVT 3600, RVT 26735, SLVT 475; SLVT share 1.54% (limit 28.0%), VT PASS
-   top cells 42922: LVT 2667, RVT 40250, SLVT 5; SLVT share 0.01% (limit 28.0%), VT PASS
-   LEAKAGE PASS ras_slice standard-cell leakage at SS is 78.4% below 1.0 (512.731 to 110.941 uW)
-   LEAKAGE PASS ras_top standard-cell leakage at SS is 81.5% below 1.0 (690.363 to 127.753 uW)
+   floorplan check, slice and top, both outlines: PASS utilization, keep-outs, pin-sides, macros,
+      chains, chain-balance, chain-order, routing-layers
+   r1 flat timing: setup +5.10 ps at SS, hold +6.10 ps at FF; clk latest 454.5 ps at SS,
+      skew 84.5 ps at SS and 73.0 ps at FF; FLAT PASS at SS and FF, func and shift
+   r2 flat timing: setup +5.20 ps at SS, hold +12.76 ps at FF; clk latest 474.2 ps at SS,
+      skew 68.4 ps at SS and 73.1 ps at FF; FLAT PASS at SS and FF, func and shift
+   SCAN PASS 13 chains, longest 2436      (both outlines, ECO'd routed netlists)
+   FOUR-STATE PASS words=1024             (both outlines)
+   r1: SLVT share 1.54% slice (475 of 30,810), 0.01% top (5 of 42,922); VT PASS
+   r2: SLVT share 2.16% slice (652 of 30,224), 0.08% top (34 of 43,274); VT PASS
+   LEAKAGE PASS ras_slice standard-cell leakage at SS is 78.4% below 1.0 (512.731 to 110.941 uW)   (r1)
+   LEAKAGE PASS ras_top standard-cell leakage at SS is 81.5% below 1.0 (690.363 to 127.753 uW)     (r1)
+   LEAKAGE PASS ras_slice standard-cell leakage at SS is 76.6% below 1.0 (512.278 to 119.669 uW)   (r2)
+   LEAKAGE PASS ras_top standard-cell leakage at SS is 80.5% below 1.0 (690.441 to 134.645 uW)     (r2)
+   PINS PASS 310 pins on the west, east and south edges   (ras_top, r2 against r1)
+   PINS PASS 231 pins on the west, east and south edges   (ras_slice, r2 against r1)
+
+The ECO's own read-back of each database gave the same figures as in runs/leakage_eco.rst, for example setup 5.3 ps, inputs 12.5 ps, outputs 27.1 ps and hold at the fast corner 13.7 ps on the r2 top.
 
 Memory
 ------

@@ -6,7 +6,7 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 **Release 1.0: signed off at both levels of both outlines.** One `make signoff` run of a clean checkout (commit 728822d, build folder empty at the start) rebuilt all four levels to GDS and ended SIGNOFF PASS in all four sign-off runs with `--release`, and every own check passed (see Release 1.0 below).
 
-**Release 1.1, leakage recovery, is built but not released.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines, and its four sign-off configurations passed on the databases that it wrote from the 1.0 build. The release run of `make signoff` from a clean checkout of commit 7f03d6d is under way, and runs/release_1_1.rst gives its state at 14:05: both slices signed off, the r1 own checks passed, the r1 and r2 top sign-offs not yet ended.
+**Release 1.1, leakage recovery, is built but not released.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines, and its four sign-off configurations passed on the databases that it wrote from the 1.0 build. The release run of `make signoff` from a clean checkout of commit 7f03d6d is under way, and runs/release_1_1.rst gives its state at 14:50: both slices and the r1 top signed off with `--release`, every own check and the pin comparison passed, and the r2 top's sign-off not yet ended.
 
 ## Targets and results
 
