@@ -105,8 +105,12 @@ The times are those in ``build/signoff/make/times.txt`` (UTC, 2026-12-27), each 
      - 14:50:21
      - 0 min, 0.7 GB
      - pass, 310 top pins and 231 slice pins
+   * - ``ras_top-r2-leakage`` sign-off (second invocation)
+     - 15:26:09
+     - 53 min, 10.4 GB
+     - SIGNOFF PASS, 33 passed, 12 threads
 
-The run started at 08:24:10. When this record was written, at 14:50, the r2 top's sign-off had not ended. Without the two failures the projection was 5 h 10 to 5 h 30 (runs/leakage_eco.rst). The r2 top lost 37 min in its killed route, and the machine ran slower than the one of the 1.0 release: the r1 slice's GDS and views came 77 min after the start against 57 min then, beside Verilator builds of other work.
+The run started at 08:24:10 and the last step ended at 15:26:09, 7 h 2 min in all. Without the two failures the projection was 5 h 10 to 5 h 30 (runs/leakage_eco.rst). The r2 top's route was ended at 10:37 and started again at 10:54 from its global route, and the r2 ECO chain waited behind it. The machine also ran slower than the one of the 1.0 release: the r1 slice's GDS and views came 77 min after the start against 57 min then, beside Verilator builds of other work.
 
 Databases
 ---------
@@ -116,15 +120,16 @@ The rebuilt 1.0 final databases have the sha256 of runs/leakage_1_0.rst: 7da0e71
 Sign-off
 --------
 
-Every sign-off ran with ``--release``, so no item could stay open and every ``[[fault]]`` entry ran, and each record check compared the run's figures with runs/signoff.csv and passed. The slices ran at 5 threads, one after the other. The r1 top ran at 6 threads, as ``scripts/signoff.mk`` has it, and the r2 top at 12, since it ran alone.
+Every sign-off ran with ``--release``, so no item could stay open and every ``[[fault]]`` entry ran, and each record check compared the run's figures with runs/signoff.csv and passed. The slices ran at 5 threads, one after the other. The r1 top ran at 6 threads, as ``scripts/signoff.mk`` has it, and took 103 min beside the r2 top's ECO. The r2 top ran at 12 threads, since it ran alone, and took 53 min.
 
 .. code-block:: text
 
    SIGNOFF PASS ras_slice-r1-leakage: 30 passed; not applicable: lock, antenna, rebuilt, levels
    SIGNOFF PASS ras_slice-r2-leakage: 30 passed; not applicable: lock, antenna, rebuilt, levels
    SIGNOFF PASS ras_top-r1-leakage: 32 passed; not applicable: lock, antenna
+   SIGNOFF PASS ras_top-r2-leakage: 33 passed; not applicable: antenna
 
-The lock check reported "there is no ../shared/lock, so nothing was compared", because the clone lay where the lock's folder is not its parent's neighbor. ``signoff lock`` in the same clone, with that folder linked beside it, printed ``LOCK PASS`` (3 locked files unchanged).
+In the first three sign-offs the lock check reported "there is no ../shared/lock, so nothing was compared", because the lock's folder was not beside the clone. It was linked there at 13:05, after which ``signoff lock`` in the clone printed ``LOCK PASS`` (3 locked files unchanged) and the r2 top's sign-off passed its lock check, hence its 33 checks against 32 for the r1 top.
 
 .. list-table::
    :header-rows: 1
@@ -138,47 +143,47 @@ The lock check reported "there is no ../shared/lock, so nothing was compared", b
      - +5.1
      - +5.2
      - +5.7
-     - running
+     - +5.3
    * - hold slack at FF (ps)
      - +14.8
      - +14.2
      - +18.5
-     - running
+     - +13.7
    * - static IR drop
      - 1.19%
      - 1.12%
      - 1.18%
-     - running
+     - 1.24%
    * - power, workload at TT (mW)
      - 101.85
      - 101.87
      - 465.82
-     - running
+     - 466.17
    * - cells resized, moved, nets rerouted against 1.0
      - 13,084, 0, 0
      - 12,875, 0, 0
      - 20,831, 0, 0
-     - running
+     - 20,610, 0, 0
    * - lines and branches covered
      - 100.0%, 99.4%
      - 100.0%, 99.4%
      - 99.8%, 99.3%
-     - running
+     - 99.8%, 99.3%
    * - mutants caught, all and control
      - 93.3%, 90.0%
      - 93.3%, 90.0%
      - 96.7%, 85.0%
-     - running
+     - 96.7%, 85.0%
    * - throughput (samples/cycle), same-pixel stalls
      - 16, 0
      - 16, 0
      - 16, 0
-     - running
+     - 16, 0
    * - router violations
      - 0
      - 0
      - 0
-     - running
+     - 0
 
 Own checks
 ----------

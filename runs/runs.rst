@@ -513,3 +513,55 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 5,989
      - 35,744
      - crossing_repair.rst
+   * - 42
+     - ``ras_slice`` r1
+     - release run of 7f03d6d, clean checkout: leakage ECO on the rebuilt 1.0 database (identical to run 33's)
+     - Vt swap, sign-off PASS with --release
+     - 0
+     - +5.1
+     - 0
+     - +14.8 at FF
+     - 0
+     - 0
+     - 4,401
+     - 30,810
+     - release_1_1.rst
+   * - 43
+     - ``ras_slice`` r2
+     - as run 42, on run 34's database rebuilt
+     - Vt swap, sign-off PASS with --release
+     - 0
+     - +5.2
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0
+     - 4,362
+     - 30,224
+     - release_1_1.rst
+   * - 44
+     - ``ras_top`` r1
+     - as run 42, on run 35's database rebuilt, with the slice of run 42
+     - Vt swap, sign-off PASS with --release
+     - 0
+     - +5.7
+     - 0
+     - +18.5 at FF
+     - 0
+     - 0
+     - 6,815
+     - 42,922
+     - release_1_1.rst
+   * - 45
+     - ``ras_top`` r2
+     - as run 42, on run 36's database rebuilt, with the slice of run 43
+     - Vt swap, sign-off PASS with --release
+     - 0
+     - +5.3
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 6,846
+     - 43,274
+     - release_1_1.rst

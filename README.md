@@ -6,25 +6,28 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 **Release 1.0: signed off at both levels of both outlines.** One `make signoff` run of a clean checkout (commit 728822d, build folder empty at the start) rebuilt all four levels to GDS and ended SIGNOFF PASS in all four sign-off runs with `--release`, and every own check passed (see Release 1.0 below).
 
-**Release 1.1, leakage recovery, is built but not released.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines, and its four sign-off configurations passed on the databases that it wrote from the 1.0 build. The release run of `make signoff` from a clean checkout of commit 7f03d6d is under way, and runs/release_1_1.rst gives its state at 14:50: both slices and the r1 top signed off with `--release`, every own check and the pin comparison passed, and the r2 top's sign-off not yet ended.
+**Release 1.1: leakage recovery, signed off at both levels of both outlines.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines. One `make signoff` run of a clean checkout (commit 7f03d6d) rebuilt the 1.0 databases identically, ran the ECO and ended SIGNOFF PASS in all four ECO sign-off runs with `--release`, and every own check passed. A race between two sub-makes and the memory limit stopped two r2 steps, and a second invocation in the same clone finished them (see Release 1.1 below).
+
+**After 1.1:** the RTL now carries a repair of the APB/core crossings and of the top's crossing region (runs/crossing_repair.rst). It has been placed, but not routed or signed off, so `make signoff` at this commit builds a top that no release has signed off.
 
 ## Targets and results
 
-The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 728822d, from 09:52 to 15:02 on 2026-12-26 (runs/release_1_0.rst). Each figure below comes from it, by the sign-off run or own check named. Its four databases are identical, byte for byte, to those of the build of commit 02422b9 (runs/chains_one_flow.rst), so figures taken from that build's logs hold for the release too.
+The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 7f03d6d, from 08:24 to 15:26 on 2026-12-27, with the r2 steps behind two failures finished by a second invocation (runs/release_1_1.rst). What ships is the ECO'd design, and each figure below comes from that run, by the sign-off run or own check named. The 1.0 databases that it rebuilt are identical by sha256 to those of release 1.0, so figures of the unchanged layout (clock at the slice pins, hold buffers, utilization, cells) stand as release 1.0 measured them (runs/release_1_0.rst).
 
-| target | limit | measured | run (release run of 728822d) |
+| target | limit | measured | run (release run of 7f03d6d) |
 |---|---|---|---|
 | throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in all four sign-offs |
 | same-pixel stalls, dense overlap | 0 | 0: the dense run is walker-bound, and each slice's third group is spaced from the one before at `px_last` by exactly its quads (1,227 cycles for 1,227 quads); a planted one-cycle stall per group reads 4 and fails the run | bench `+test=dense` and `[[fault]]` walker_stall_spacing5, `ras_slice-r1` and `-r2` |
-| setup at SS, 0.909 ns | slack at least 0 | estimate, r1: slice +31.6 ps, top +35.5 ps, flat +31.6 ps; r2: slice +38.3 ps, top +16.3 ps, flat +17.8 ps | sign-off slack of each level; `make flat-timing` |
-| hold at FF | slack at least 0 | estimate, r1: slice +12.3 ps, top +11.2 ps, flat +5.1 ps; r2: slice +13.1 ps, top +9.8 ps, flat +9.8 ps | sign-off slack of each level; `make flat-timing` |
+| setup at SS, 0.909 ns | slack at least 0 | estimate, r1: slice +5.1 ps, top +5.7 ps, flat +5.1 ps; r2: slice +5.2 ps, top +5.3 ps, flat +5.2 ps | sign-off slack of each ECO configuration; flat timing in `make top-leakage` |
+| hold at FF | slack at least 0 | estimate, r1: slice +14.8 ps, top +18.5 ps, flat +6.1 ps; r2: slice +14.2 ps, top +13.7 ps, flat +12.8 ps | sign-off slack of each ECO configuration; flat timing |
 | clock to the four slice pins | within 10 ps | r1 170.3 to 176.7 ps (6.4 ps), r2 178.1 to 182.4 ps (4.3 ps) | trim stage log of each top (8_3_trim.log) |
-| clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 454.6 ps at SS with the late derate, skew 84.5 ps at SS and 72.9 ps at FF; r2: 474.3 ps, skew 68.4 and 73.1 ps; over 28,298 sinks | `make flat-timing` |
-| SLVT share | at most 28% of cells | r1: slice 25.1%, top 18.0%; r2: slice 25.6%, top 17.8% (routed) | `make vt-share VT_STAGE=9_final` |
+| clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 454.5 ps at SS with the late derate, skew 84.5 ps at SS and 73.0 ps at FF; r2: 474.2 ps, skew 68.4 and 73.1 ps; over 28,298 sinks | flat timing of the ECO'd pair |
+| SLVT share | at most 28% of cells | r1: slice 1.54%, top 0.01%; r2: slice 2.16%, top 0.08% (ECO'd, routed) | `make leakage-vt-share` |
+| standard-cell leakage at SS | at least 40% below 1.0 | r1: slice 78.4%, top 81.5%; r2: slice 76.6%, top 80.5% | `make leakage` |
 | slice utilization | 50% at the start | 49.4% placed, 52% routed (r1) | floorplan check, final report |
 | outline at RTL freeze | slice 13,364 um2, unit 77,186 um2 | r1 13,363 and 77,186 um2, r2 12,458 and 73,273 um2 | sign-off goal `die_area_um2` |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
-| static IR drop | 1.5% slice, 1.5% top | estimate, r1: slice 1.19%, top 1.19%; r2: slice 1.12%, top 1.24% | sign-off ir |
+| static IR drop | 1.5% slice, 1.5% top | estimate, r1: slice 1.19%, top 1.18%; r2: slice 1.12%, top 1.24% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
 | DRC, LVS | clean | both levels of both outlines clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
 | coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% | sign-off coverage, mutants (`ras_slice-r1`, `ras_top-r1`) |
@@ -35,7 +38,7 @@ The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fr
 
 The setup and hold figures, flat timing included, are estimates, because the register files have only a typical view, which timing uses with a 10% derate. The IR drop is an estimate too, because it takes 5 mW for each SRAM macro.
 
-## Release 1.1: leakage ECO (not yet released)
+## Release 1.1: leakage ECO
 
 Setup repair left a quarter of the slice's cells in SLVT, and those cells gave two thirds of its leakage at SS, where the GPU's twelve units set the thermal budget. The ECO (eco/leakage.tcl) moves cells one flavor slower on each level's 1.0 final database where the slack allows, with the 1.0 extraction, and writes each level into build/leakage/LEVEL/REV/ with the 1.0 file names. The three flavors share footprint and pins, so no cell moves and no wire changes. The clock network, the drivers of nets under case analysis and the slice's port paths keep their flavors, every swap keeps slew 20% under the limit, and the setup margins (5 ps inside, 12 ps on the top's ports) come from the ECO's timer against the 1.0 sign-off on the same databases (runs/leakage_eco.rst).
 
@@ -56,11 +59,13 @@ The leakage figures weigh every pin at a duty of 0.5, which gives each cell half
 | `ras_slice-r1-leakage` | SIGNOFF PASS | 30 passed, with `[frozen]` against the r1 1.0 database |
 | `ras_slice-r2-leakage` | SIGNOFF PASS | 30 passed, with `[frozen]` against the r2 1.0 database |
 | `ras_top-r1-leakage` | SIGNOFF PASS | 32 passed, with `[frozen]` against the r1 1.0 database, `levels` on the ECO'd slice |
-| `ras_top-r2-leakage` | SIGNOFF PASS | 32 passed, with `[frozen]` against the r2 1.0 database, `levels` on the ECO'd slice |
+| `ras_top-r2-leakage` | SIGNOFF PASS | 33 passed (the lock check among them), with `[frozen]` against the r2 1.0 database, `levels` on the ECO'd slice |
 
-Each of the four ran with `--record` on the ECO'd databases built from the 1.0 databases of the 02422b9 build, and wrote its rows into runs/signoff.csv for the record check of the release run.
+Release 1.1 is the design, flow and sign-off configuration of commit 7f03d6d, which the release run built and signed off, and its records land with this paragraph. The commits after 7f03d6d also carry the crossing repair, which is not part of this release.
 
-`make signoff` now builds both outlines as for 1.0, runs the ECO and signs off the four ECO configurations, with our own checks on the ECO'd databases. It leaves the 1.0 sign-off runs out, and `make signoff-1.0` still runs them. Open for this release: the release run from a clean checkout, with its step times and memory. The setup margin at SS is now 5 ps at every level by design, against 16 to 38 ps in 1.0.
+The release run took 7 h 2 min. Its r1 half ran as `make signoff` has it. On r2, the slice's ECO stopped on a race between two sub-makes that reached one input record at once, and the top's detailed route was ended by the memory limit, so those steps and the steps behind them were run in the same clone by a second invocation with the commands of `scripts/signoff.mk`. Each record check passed against runs/signoff.csv, so the file stands as committed. In the first three sign-offs the lock check found no lock beside the clone and was not applicable. Once the lock was linked beside it, `signoff lock` in the clone printed LOCK PASS and the r2 top's sign-off passed its lock check.
+
+Closed for this release: the leakage target at every level of both outlines, the four ECO sign-offs with `--release`, flat timing, scan shift, four-state and pin comparison on the ECO'd databases, and the hand-off of each outline (`make leakage-handoff`). Open: the weaknesses listed below.
 
 ## Release 1.0
 
@@ -82,7 +87,8 @@ Closed for this release: function and throughput at both levels, same-pixel stal
 
 ## Open items and known weaknesses
 
-- Release 1.1 has no release run yet. Its figures come from the ECO on the 1.0 databases of the 02422b9 build and from sign-off runs of the ECO configurations on them, not from `make signoff` of a clean checkout, and its schedule (about 5 h 10 to 5 h 30) is projected from step times of separate runs (runs/leakage_eco.rst).
+- The crossing repair after 1.1 (runs/crossing_repair.rst) has been placed once, for r1, and not routed, extracted or signed off. Release 1.1 is built from 7f03d6d. The snapshot check of the repair runs only in the white-box build (`make bench-checks`), because the sign-off bench may not reach inside the design.
+- The release run of 1.1 did not pass as one invocation. Two sub-makes of one outline can reach the same input record at once, and why both took the write branch in that run is not known. Commit dc0a583 makes such writes safe, and has not yet run in a whole `make signoff`.
 - The leakage ECO takes setup at SS down to its margin on purpose: +5.1 to +5.7 ps at every level and +5.1 and +5.2 ps flat, where 1.0 had +16 to +38 ps.
 - The ECO times only the functional mode, at SS and FF. Scan shift (10 ns) is timed by flat timing and sign-off on the ECO'd databases.
 - Inside the ECO, OpenSTA's incremental worst slack (`sta::worst_slack_scene`) read -413.7 ps on the r2 slice after some 20,000 swaps where every path read +5.2 ps. The ECO takes its figures from the paths and reads each database back in a new session.
@@ -105,7 +111,7 @@ Closed for this release: function and throughput at both levels, same-pixel stal
   - Slice 104 clears bank A1 behind the readout's pair-1 words instead of its own pair-0 words. Words k and k + 8 of a tile row share a quad address, so every A1 address is still cleared, eight words later, and the buffer is opened again only after it reports empty.
 - The stage records of the Makefile list each stage's own scripts, the scripts that they source, and, for the top, the slice's abstract and timing views, but not the kit or the tools, so a change there alone reruns nothing. `make tool-versions` lists the tool versions and the sha256 of every kit file of a build instead (runs/tool_versions.txt for the release run).
 - The scan shift simulation follows netlist connections, so it cannot see an unrouted net; routing, LVS and parasitics in sign-off do.
-- The release run had two top detailed routes and two slice sign-offs at a time, close to the machine's 47 GB of memory (runs/release_1_0.rst). In an earlier build, two slice sign-off runs beside two top routes were stopped by the memory limit and had to be run again.
+- Two top detailed routes (17 to 18 GB each) and a slice sign-off (7 to 8 GB) fit the machine's 47 GB only with little else running. In the 1.1 release run, two Verilator builds of other work beside them brought the memory limit onto the r2 top's route, and the tops' ECO routes later took 19.5 GB each (runs/release_1_1.rst).
 
 ## Building and testing
 
