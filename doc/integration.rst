@@ -59,7 +59,7 @@ The hand-off reads the final databases in the level folders ``slice_dir`` and ``
    * - ``make pin-order-update REV=r1``
      - the same, then copied over ``doc/pin_order_r1.tsv``
 
-Release 1.1 ships the databases of the leakage ECO, which swaps cells between flavors of one footprint on the 1.0 final databases and writes each level into ``build/leakage/<level>/<rev>/`` with the 1.0 file names. ``make leakage-handoff REV=<rev>`` packages those folders into ``build/leakage/handoff/<rev>/``, in the same form as above. No cell moves and no wire changes, so the GDS, LEF abstract, pins and SPEF are those of 1.0 but for the cells' masters, and the slice's LEF is identical to its 1.0 file. The timing views and netlists differ. The pin order tables of the ECO'd databases equal the committed ones, and the clock arrivals at the top's registers moved by 0.2 ps at most (r2, SS with the driver: 406.7 to 406.5 ps), because the ECO keeps every clock cell and only the flops' clock pins are a little lighter in RVT.
+Release 1.1 ships the databases of the leakage ECO, which swaps cells between flavors of one footprint on the 1.0 final databases and writes each level into ``build/leakage/<level>/<rev>/`` with the 1.0 file names. ``make leakage-handoff REV=<rev>`` packages those folders into ``build/leakage/handoff/<rev>/``, in the same form as above. No cell moves and no wire changes, so the GDS, LEF abstract, pins and SPEF are those of 1.0 but for the cells' masters, and the slice's LEF is identical to its 1.0 file. The timing views and netlists differ. The pin order tables of the ECO'd databases equal the committed ones, and in release 1.1 the clock arrivals at the top's registers moved by 0.2 ps at most (r2, SS with the driver: 406.7 to 406.5 ps), because the ECO keeps every clock cell and only the flops' clock pins are a little lighter in RVT. After the crossing repair the ECO runs in the same way on the new final databases of both tops, and their hand-offs have the same top LEF abstract, pin order tables and slice views as those of release 1.1, byte for byte; the top's GDS, netlist, SPEF and timing views differ.
 
 A hand-off of one outline runs eight OpenROAD sessions in sequence, for the three timing views of the top, the SDC of each mode at each level and the pin order table. In the release run it took 4 min 16 s for r1 and 4 min 18 s for r2, at 7 threads beside other runs.
 
@@ -124,6 +124,54 @@ The table gives the mean arrival from each clock pin. The sharp-edge figures com
      - 51.6
 
 ``ras_top/clock_arrival.tsv`` of each hand-off gives the same figures for the databases that it was built from.
+
+The crossing repair after release 1.1 changed the top's RTL, and both tops were laid out again (runs/crossing_repair.rst). Their trees came out differently, so the ``clk`` arrivals rose by 8.3 ps (r1) and 5.4 ps (r2) at SS. The table below is ``ras_top/clock_arrival.tsv`` of ``make leakage-handoff`` on the ECO'd repaired tops, built on 2026-12-27 from commit 7802cc3, in the same columns as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corner
+     - ``clk``, sharp edge (ps)
+     - ``clk``, BUFx4 at the pin (ps)
+     - ``pclk``, sharp edge (ps)
+     - ``pclk``, BUFx4 at the pin (ps)
+   * - r1
+     - SS
+     - 388.2
+     - 399.2
+     - 68.5
+     - 80.5
+   * - r1
+     - TT
+     - 292.3
+     -
+     - 53.4
+     -
+   * - r1
+     - FF
+     - 239.1
+     - 244.4
+     - 45.7
+     - 51.2
+   * - r2
+     - SS
+     - 401.1
+     - 412.4
+     - 68.9
+     - 80.7
+   * - r2
+     - TT
+     - 303.0
+     -
+     - 53.6
+     -
+   * - r2
+     - FF
+     - 248.2
+     - 253.6
+     - 45.6
+     - 51.2
 
 Port budgets
 ------------
@@ -204,7 +252,7 @@ The unit has 13 chains and no compression, so a chip that brings every chain out
    * - 9
      - ``pclk``
      - the top's ``pclk`` flops, through the APB registers
-     - 134
+     - 135 (134 in releases 1.0 and 1.1)
 
 The lengths are those of both outlines' final databases, and the scan chain files of each hand-off give the chains as stitched. r2 takes r1's chain order flop for flop.
 

@@ -117,7 +117,7 @@ The APB settings (``CTRL`` and ``SCALE``, 17 bits) cross to the core as one tran
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Every flop is scanned except the reset synchronizers and the two-flop data synchronizers. In ``test_mode`` the synchronized resets are replaced by their pins, and every SRAM's read and write enables are held off. Clock gates sit behind the wrapper ``ras_clock_gate`` (an ASAP7 ICG with ``SE`` on ``scan_en``), at least one per bank pair and lane pipeline in the slice and one per divider pipeline at the top.
 
-Scan chains stay within one clock and are stitched in the layout after global placement. Each slice has two chains on ``clk`` of 2,291 or 2,292 flops, which the top passes out as chains 0 to 7 (chain 2s+j is chain j of slice s). The top's 9,742 ``clk`` flops form four chains of 2,435 or 2,436 (chains 8, 10, 11 and 12), and its 134 ``pclk`` flops form chain 9 through the APB registers. The longest chain is thus 6% longer than a slice's, and a pattern shifts in 2,436 cycles (24.4 us at 100 MHz). Four is the fewest top chains that come within 10% of the slices' length. A fifth would save 144 cycles a pattern (5.9%) for one more pin pair, and the slices would then set the shift. The unit has no scan compression, so a chip that brings every chain out needs 13 scan inputs and 13 scan outputs per unit. All scan pins stand at the south center of their level, and each chain opens and closes at the flop nearest its pins, which is set aside before the clock order. In functional operation ``scan_out`` follows the last flop of each chain and carries no meaning.
+Scan chains stay within one clock and are stitched in the layout after global placement. Each slice has two chains on ``clk`` of 2,291 or 2,292 flops, which the top passes out as chains 0 to 7 (chain 2s+j is chain j of slice s). The top's 9,742 ``clk`` flops form four chains of 2,435 or 2,436 (chains 8, 10, 11 and 12), and its 135 ``pclk`` flops form chain 9 through the APB registers (134 before the crossing repair added ``request_seen_low``). The longest chain is thus 6% longer than a slice's, and a pattern shifts in 2,436 cycles (24.4 us at 100 MHz). Four is the fewest top chains that come within 10% of the slices' length. A fifth would save 144 cycles a pattern (5.9%) for one more pin pair, and the slices would then set the shift. The unit has no scan compression, so a chip that brings every chain out needs 13 scan inputs and 13 scan outputs per unit. All scan pins stand at the south center of their level, and each chain opens and closes at the flop nearest its pins, which is set aside before the clock order. In functional operation ``scan_out`` follows the last flop of each chain and carries no meaning.
 
 Chains follow the clock tree. The flops of one clock net (a clock gate's output, or the clock itself) are stitched next to each other, walked in columns of about 5 um, and these groups follow each other from west to east by their mean position, so that a shift hop crosses from one gate's subtree to another only between groups. The stitched sequence of a clock is cut into equal parts, one for each chain. A hop between two flops of one group sees the skew of neighbouring leaves, no more than a functional path between them. The hops between groups, and those into and out of the set-aside end flops, remain direct flop-to-flop paths across two subtrees and are left to hold repair, as are any hops inside a group that the tree puts on distant leaves. Revision r2 takes the r1 order flop for flop, and holds the end flops where r1 placed them, so that its netlist stays r1's. Where the clock tree leaves a gated branch ahead of the ungated flops, the top's tree stage delays it at the gate's clock input.
 
