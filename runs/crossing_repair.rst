@@ -1,7 +1,7 @@
 Crossing repair: APB status, counter copies and the top's crossing region
 =========================================================================
 
-Three faults sat in the crossings between the APB side and the core, and one in the top's floorplan script. The RTL, the bench, the crossing waivers and the floorplan script were mended together. The mended top has been placed once (r1, run 41). It has not been routed or signed off yet, so the released databases are still those of release 1.0 and its leakage ECO.
+Three faults sat in the crossings between the APB side and the core, and one in the top's floorplan script. The RTL, the bench, the crossing waivers and the floorplan script were mended together. The mended top was placed once (r1, run 41), and then laid out as a new run of both top outlines on the slices of release 1.1, with the leakage ECO of release 1.1 on each new top and the four ECO sign-offs with ``--release`` (Layout and sign-off, below).
 
 Faults
 ------
@@ -82,4 +82,81 @@ The region spans x 203.6 to 235.6 um and y 1.1 to 17.1 um. After global placemen
 
 A copy of the script with the old prefix ``u_reset_sync`` in the list stopped on the repaired netlist with ``crossing region: no instance under u_reset_sync`` and wrote no database.
 
-The repaired top synthesized to 34,823 cells (6,265 um2) against 35,003 (6,287 um2) for the 1.0 RTL in the same build. It has one more scan flop (9,877). The worst setup slack after global placement was +80.9 ps against +79.1 ps, and +81.7 ps after detailed placement (+3.6 ps worst hold with ideal clocks), with 35,744 cells and 5,989 um2 placed. Routing, sign-off and the leakage ECO of the repaired top have not run.
+The repaired top synthesized to 34,823 cells (6,265 um2) against 35,003 (6,287 um2) for the 1.0 RTL in the same build. It has one more scan flop (9,877). The worst setup slack after global placement was +80.9 ps against +79.1 ps, and +81.7 ps after detailed placement (+3.6 ps worst hold with ideal clocks), with 35,744 cells and 5,989 um2 placed. Routing, the leakage ECO and sign-off followed in the run below.
+
+Layout and sign-off
+-------------------
+
+The repair changes the top's RTL, so both top outlines were laid out again as a new run rather than as an ECO on the 1.0 databases. The slices' RTL, netlists and databases did not change: the r1 and r2 slices, their leakage ECO and their views are those of the release 1.1 build (r1 slice sha256 7da0e71a, as in release 1.0), copied into the build folder with their input records, and make found nothing to redo for them. The run used the design, flow and sign-off configuration of commit 7802cc3, with the commands of ``scripts/signoff.mk`` issued step by step in its order at 7 threads a flow stage (``--release`` on every sign-off), on 2026-12-27:
+
+- The r1 top from run 41's placement, and the r2 top from the repaired r1 netlist, its global placement and chain order, side by side to GDS: ``make REV=r1 top-gds top-summary`` (16:37 to 18:27, 1 h 49 min, 19.0 GB) and ``REV=r2`` (16:37 to 19:04, 2 h 27 min, 20.2 GB).
+- Beside them, the two ECO'd slices' sign-offs one after the other. The slice's sign-off reads the top's bench and RTL, so the release 1.1 sign-offs did not stand for the repaired RTL and both ran again (57 min and 1 h 20 min, 7.8 and 7.6 GB).
+- The leakage ECO, flat timing and GDS of each top (``make top-leakage leakage-flat top-leakage-gds``, 24 and 19 min), its hand-off (``make leakage-handoff``, 5 min), then the top's sign-off beside the own checks of ``leak_checks`` and ``make leakage-pins-compare``.
+
+The first start of the r1 top's sign-off added ``--record`` to ``--release``; the command refused the pair (``SIGNOFF ERROR: CI and releases compare figures with the record``) and ran nothing. It was started again with ``--release`` alone, so its record check compares the new tops with the release 1.1 rows of runs/signoff.csv.
+
+Each synchronizer's ten cells lie inside the ``crossing`` region in both final databases (x 203.6 to 235.6, y 1.1 to 17.1 um): ``u_reset_sync_core`` at x 222.9 to 224.9, y 5.4 to 8.1 um (r1) and x 222.2 to 224.5, y 3.2 to 6.5 um (r2), ``u_reset_sync_apb`` at x 209.7 to 211.4, y 1.1 to 3.0 um (r1) and x 211.4 to 213.3, y 1.1 to 3.2 um (r2). Hold repair added five buffers under the synchronizers' prefixes in r1 and four in r2, such as ``u_reset_sync_core/hold2187``. Buffers that the flow adds join no group, so these sit outside the region: three at its east edge (x 235.6 to 235.9), one west of it (x 201.5 to 202.0) and, in r1, one at its north edge (y 17.3 to 17.6). The figures come from a read of each 9_final.odb in OpenROAD by a short script outside the repository, which printed the box, master and group of every instance under the two prefixes and the region's box. The own checks ran at 2 threads, the sign-offs at 5 (slice) and 6 (top) cores, as in ``scripts/signoff.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r1 top
+     - r2 top
+   * - routed cells, 1.1 and repaired (top's own, ``make leakage-vt-share``)
+     - 42,922, 43,293
+     - 43,274, 42,970
+   * - flow's final report before the ECO: setup at SS, hold at FF (ps)
+     - +44.8, +12.0
+     - +15.0, +3.9
+   * - clock at the four slice pins (``9_final.summary``)
+     - 147.0 to 149.1 ps (2.1 ps)
+     - 170.7 to 173.6 ps (2.9 ps)
+   * - cells in a slower flavor (``eco/leakage.tcl``)
+     - 20,589
+     - 20,380
+   * - standard-cell leakage at SS, before and after the ECO (uW, ``make leakage``)
+     - 683.0, 128.9 (81.1% below)
+     - 683.2, 135.6 (80.2% below)
+   * - the same against release 1.0's top (690.4 uW, runs/leakage_1_0.tsv)
+     - 81.3% below
+     - 80.4% below
+   * - SLVT share after the ECO
+     - 0.02%
+     - 0.13%
+   * - flat timing of the ECO'd pair: setup at SS, hold at FF (ps)
+     - +5.10, +3.85
+     - +5.20, +8.97
+   * - flat clock: latest arrival at SS with the late derate, skew at SS and FF (ps)
+     - 464.6, 80.5 and 69.2
+     - 479.4, 71.6 and 71.0
+
+Runs 46 and 47 in runs/runs.rst give the flow's final report of each repaired top before the ECO, and runs 48 and 49 the sign-off of each ECO'd top. Hold repair added 5,328 buffers to the r1 top and 4,963 to the r2 top over the tree, global route and routed ECO stages (RSZ-0032 in the stage logs), against 4,798 and 5,147 in release 1.1. runs/r1_top_repaired.png and runs/r2_top_repaired.png are the routed tops (``make top-final-picture``), and runs/r1_repaired_flat_scan.txt and runs/r2_repaired_flat_scan.txt excerpt flat timing and the scan shift of the ECO'd pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+     - figures
+   * - ``ras_slice-r1-leakage``
+     - SIGNOFF PASS, ``--release``
+     - 31 passed (lock among them); not applicable: antenna, rebuilt, levels
+     - as in release 1.1: setup +5.1 ps, hold +14.8 ps, IR 1.19%
+   * - ``ras_slice-r2-leakage``
+     - SIGNOFF PASS, ``--release``
+     - 31 passed; not applicable: antenna, rebuilt, levels
+     - as in release 1.1: setup +5.2 ps, hold +14.2 ps, IR 1.12%
+   * - ``ras_top-r1-leakage``
+     - SIGNOFF PASS, ``--release``
+     - 33 passed, with ``[frozen]`` against the repaired r1 top before the ECO and ``levels`` on the ECO'd slice
+     - setup +5.7 ps, hold +14.0 ps, IR 1.18%, workload power 465.92 mW at TT, cell area 6,830 um2
+   * - ``ras_top-r2-leakage``
+     - SIGNOFF PASS, ``--release``
+     - 33 passed, with ``[frozen]`` against the repaired r2 top before the ECO and ``levels`` on the ECO'd slice
+     - setup +5.7 ps, hold +9.0 ps, IR 1.24%, workload power 466.18 mW at TT, cell area 6,820 um2
+
+Own checks on the ECO'd databases of both outlines passed: the floorplan check of both levels, the routed scan shift (13 chains, longest 2,436, chain 9 now 135 flops), four-state, the SLVT share, ``make leakage`` and the pin comparison (310 top pins and 231 slice pins). The slices' figures equal those of release 1.1, since their databases did not change. Each sign-off's record check compared its figures with the release 1.1 rows of runs/signoff.csv and passed, so the file stands as committed.
+
+Not done in this run: a ``make signoff`` of a clean checkout, which builds the slices as well and is the form of a release, and a ``--record`` run of the new tops. The run took 16:37 to 21:05 on one machine, with two top routes and a slice sign-off side by side; 2.6 GB of memory was the least left free, at 17:53, beside both detailed routes.

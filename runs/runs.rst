@@ -565,3 +565,55 @@ Every row is one run of one level, timed at SS (0.63 V, 100 C) with the platform
      - 6,846
      - 43,274
      - release_1_1.rst
+   * - 46
+     - ``ras_top`` r1
+     - crossing repair as run 41, from run 41's placement, with the slice of run 42
+     - routed
+     - 0
+     - +44.8
+     - 0
+     - +12.0 at FF
+     - 0
+     - 0
+     - 6,830
+     - 43,293
+     - crossing_repair.rst
+   * - 47
+     - ``ras_top`` r2
+     - as run 46, with the slice of run 43 and run 46's netlist and chain order
+     - routed
+     - 0
+     - +15.0
+     - 0
+     - +3.9 at FF
+     - 0
+     - 0
+     - 6,820
+     - 42,970
+     - crossing_repair.rst
+   * - 48
+     - ``ras_top`` r1
+     - as run 46, on its database, with the slice of run 42 signed off again
+     - Vt swap, sign-off PASS with --release
+     - 0
+     - +5.7
+     - 0
+     - +14.0 at FF
+     - 0
+     - 0
+     - 6,830
+     - 43,293
+     - crossing_repair.rst
+   * - 49
+     - ``ras_top`` r2
+     - as run 47, on its database, with the slice of run 43 signed off again
+     - Vt swap, sign-off PASS with --release
+     - 0
+     - +5.7
+     - 0
+     - +9.0 at FF
+     - 0
+     - 0
+     - 6,820
+     - 42,970
+     - crossing_repair.rst

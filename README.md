@@ -8,35 +8,51 @@ Pompeion-RAS is the smooth-point splat raster unit of a scientific-visualization
 
 **Release 1.1: leakage recovery, signed off at both levels of both outlines.** A Vt-swap ECO on the 1.0 final databases cuts the standard-cell leakage at SS by 76.6% to 81.5% at every level of both outlines. One `make signoff` run of a clean checkout (commit 7f03d6d) rebuilt the 1.0 databases identically, ran the ECO and ended SIGNOFF PASS in all four ECO sign-off runs with `--release`, and every own check passed. A race between two sub-makes and the memory limit stopped two r2 steps, and a second invocation in the same clone finished them (see Release 1.1 below).
 
-**After 1.1:** the RTL now carries a repair of the APB/core crossings and of the top's crossing region (runs/crossing_repair.rst). It has been placed, but not routed or signed off, so `make signoff` at this commit builds a top that no release has signed off.
+**After 1.1: the crossing repair, laid out and signed off at both levels of both outlines.** The RTL carries a repair of the APB/core crossings and of the top's crossing region. Both tops were laid out again from it on the slices of release 1.1, the leakage ECO ran on each new top, all four ECO sign-offs ended SIGNOFF PASS with `--release`, and every own check passed (runs/crossing_repair.rst). That run was made step by step in the build folder of commit 7802cc3, not as one `make signoff` of a clean checkout, so no release has been made from it yet.
 
 ## Targets and results
 
-The release run is `make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 7f03d6d, from 08:24 to 15:26 on 2026-12-27, with the r2 steps behind two failures finished by a second invocation (runs/release_1_1.rst). What ships is the ECO'd design, and each figure below comes from that run, by the sign-off run or own check named. The 1.0 databases that it rebuilt are identical by sha256 to those of release 1.0, so figures of the unchanged layout (clock at the slice pins, hold buffers, utilization, cells) stand as release 1.0 measured them (runs/release_1_0.rst).
+What ships is the ECO'd design. The figures of the tops and of the flat unit come from the layout of the crossing repair (commit 7802cc3, 2026-12-27, runs/crossing_repair.rst, runs 46 to 49), by the sign-off run or own check named. The slices did not change: their databases are those of the release run of 1.1 (`make signoff FLOW_THREADS=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 7f03d6d, runs/release_1_1.rst), and their sign-offs ran again beside the new tops with the same figures. Those 1.0 slice databases are identical by sha256 to release 1.0's, so figures of the unchanged slice layout (utilization, slice cells) stand as release 1.0 measured them (runs/release_1_0.rst).
 
-| target | limit | measured | run (release run of 7f03d6d) |
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in all four sign-offs |
+| throughput, sustained workload | 16 samples/cycle | 16.000 | bench `+test=workload`, in all four ECO sign-offs |
 | same-pixel stalls, dense overlap | 0 | 0: the dense run is walker-bound, and each slice's third group is spaced from the one before at `px_last` by exactly its quads (1,227 cycles for 1,227 quads); a planted one-cycle stall per group reads 4 and fails the run | bench `+test=dense` and `[[fault]]` walker_stall_spacing5, `ras_slice-r1` and `-r2` |
-| setup at SS, 0.909 ns | slack at least 0 | estimate, r1: slice +5.1 ps, top +5.7 ps, flat +5.1 ps; r2: slice +5.2 ps, top +5.3 ps, flat +5.2 ps | sign-off slack of each ECO configuration; flat timing in `make top-leakage` |
-| hold at FF | slack at least 0 | estimate, r1: slice +14.8 ps, top +18.5 ps, flat +6.1 ps; r2: slice +14.2 ps, top +13.7 ps, flat +12.8 ps | sign-off slack of each ECO configuration; flat timing |
-| clock to the four slice pins | within 10 ps | r1 170.3 to 176.7 ps (6.4 ps), r2 178.1 to 182.4 ps (4.3 ps) | trim stage log of each top (8_3_trim.log) |
-| clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 454.5 ps at SS with the late derate, skew 84.5 ps at SS and 73.0 ps at FF; r2: 474.2 ps, skew 68.4 and 73.1 ps; over 28,298 sinks | flat timing of the ECO'd pair |
-| SLVT share | at most 28% of cells | r1: slice 1.54%, top 0.01%; r2: slice 2.16%, top 0.08% (ECO'd, routed) | `make leakage-vt-share` |
-| standard-cell leakage at SS | at least 40% below 1.0 | r1: slice 78.4%, top 81.5%; r2: slice 76.6%, top 80.5% | `make leakage` |
+| setup at SS, 0.909 ns | slack at least 0 | estimate, r1: slice +5.1 ps, top +5.7 ps, flat +5.1 ps; r2: slice +5.2 ps, top +5.7 ps, flat +5.2 ps | sign-off slack of each ECO configuration; flat timing in `make leakage-flat` |
+| hold at FF | slack at least 0 | estimate, r1: slice +14.8 ps, top +14.0 ps, flat +3.9 ps; r2: slice +14.2 ps, top +9.0 ps, flat +9.0 ps | sign-off slack of each ECO configuration; flat timing |
+| clock to the four slice pins | within 10 ps | r1 147.0 to 149.1 ps (2.1 ps), r2 170.7 to 173.6 ps (2.9 ps) | final summary of each top (9_final.summary) |
+| clock insertion and skew, flat unit | at most 595 ps and 100 ps | r1: latest 464.6 ps at SS with the late derate, skew 80.5 ps at SS and 69.2 ps at FF; r2: 479.4 ps, skew 71.6 and 71.0 ps; over 28,299 sinks | flat timing of the ECO'd pair |
+| SLVT share | at most 28% of cells | r1: slice 1.54%, top 0.02%; r2: slice 2.16%, top 0.13% (ECO'd, routed) | `make leakage-vt-share` |
+| standard-cell leakage at SS | at least 40% below 1.0 | r1: slice 78.4%, top 81.3%; r2: slice 76.6%, top 80.4% (the tops against release 1.0's; against the repaired tops before the ECO, 81.1% and 80.2%) | `make leakage`, runs/leakage_1_0.tsv |
 | slice utilization | 50% at the start | 49.4% placed, 52% routed (r1) | floorplan check, final report |
 | outline at RTL freeze | slice 13,364 um2, unit 77,186 um2 | r1 13,363 and 77,186 um2, r2 12,458 and 73,273 um2 | sign-off goal `die_area_um2` |
 | channels between slices | at most 12 um | 10 um | flow/ras_top/floorplan.tcl |
 | static IR drop | 1.5% slice, 1.5% top | estimate, r1: slice 1.19%, top 1.18%; r2: slice 1.12%, top 1.24% | sign-off ir |
 | layers | slice to M6, top to M7, M8 and M9 power | slice M2 to M6, top M2 to M7 | sign-off routing |
 | DRC, LVS | clean | both levels of both outlines clean (stock rules aside; the deck runs on a drawn share of windows) | sign-off drc, lvs |
-| coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% | sign-off coverage, mutants (`ras_slice-r1`, `ras_top-r1`) |
-| scan | every flop but synchronizer stages | 13 chains: 8 of 2,291 or 2,292 flops through the slices, four of 2,435 or 2,436 on the top's `clk` flops (chains 8, 10, 11, 12) and 134 on `pclk` (chain 9); shift simulation passes through all 13 on the routed netlists of both outlines | `make scan-shift SCAN_STAGE=9_final` |
-| hold buffers | | top r1 4,798, r2 5,147; slice r1 1,872, r2 1,288 | stage logs, counted in runs/chains_one_flow.rst |
+| coverage, mutants | 90%, 85% of 30 and 70% of 20 | slice lines 100%, branches 99.4%, mutants 93.3% and 90.0%; top lines 99.8%, branches 99.3%, mutants 96.7% and 85.0% | sign-off coverage, mutants (`ras_slice-r1-leakage`, `ras_top-r1-leakage`) |
+| scan | every flop but synchronizer stages | 13 chains: 8 of 2,291 or 2,292 flops through the slices, four of 2,435 or 2,436 on the top's `clk` flops (chains 8, 10, 11, 12) and 135 on `pclk` (chain 9); shift simulation passes through all 13 on the routed, ECO'd netlists of both outlines | `make leakage-scan-shift` |
+| hold buffers | | top r1 5,328, r2 4,963; slice r1 1,872, r2 1,288 | stage logs (RSZ-0032), slices counted in runs/chains_one_flow.rst |
 | cells, slice | estimate 26,000 (corrected to 29,000) | 28,749 synthesized, 30,810 routed (r1) | sign-off synth_cells, final report |
-| cells, top | estimate 17,000 (corrected to 37,000) | 36,261 synthesized, 42,922 routed (r1) | sign-off synth_cells, vt-share |
+| cells, top | estimate 17,000 (corrected to 37,000) | 36,118 synthesized, 43,293 routed (r1) | sign-off synth_cells, vt-share |
 
 The setup and hold figures, flat timing included, are estimates, because the register files have only a typical view, which timing uses with a 10% derate. The IR drop is an estimate too, because it takes 5 mW for each SRAM macro.
+
+## After 1.1: crossing repair, laid out and signed off
+
+Three faults in the APB/core crossings and one in the top's floorplan script were mended in the RTL, the crossing waivers and the flow (runs/crossing_repair.rst): `STATUS` read `PENDING` 0 for one `pclk` cycle after a core reset, `POINTS` and `GROUPS` returned a copy from when `presetn` fell, the counter snapshot could change inside its handshake when a core reset landed in it, and the `crossing` region held neither reset synchronizer. Three bench tests and a white-box probe fail on the RTL before the repair and pass after it.
+
+The repair changes the top's RTL, so both tops were laid out again as a new run on the unchanged slices of release 1.1, and the leakage ECO of release 1.1 ran on each new top's final database. The slice's sign-off reads the top's bench and RTL, so both ECO'd slices were signed off again.
+
+| run | verdict | checks | figures |
+|---|---|---|---|
+| `ras_slice-r1-leakage` | SIGNOFF PASS, `--release` | 31 passed | setup +5.1 ps, hold +14.8 ps, IR 1.19%, as in release 1.1 |
+| `ras_slice-r2-leakage` | SIGNOFF PASS, `--release` | 31 passed | setup +5.2 ps, hold +14.2 ps, IR 1.12%, as in release 1.1 |
+| `ras_top-r1-leakage` | SIGNOFF PASS, `--release` | 33 passed, with `[frozen]` against the repaired r1 top before the ECO | setup +5.7 ps, hold +14.0 ps, IR 1.18%, workload power 465.92 mW at TT |
+| `ras_top-r2-leakage` | SIGNOFF PASS, `--release` | 33 passed, with `[frozen]` against the repaired r2 top before the ECO | setup +5.7 ps, hold +9.0 ps, IR 1.24%, workload power 466.18 mW at TT |
+| own checks, r1 and r2 | pass | floorplan check of both levels, flat timing, routed scan shift, four-state, SLVT share, leakage, pin comparison (310 top pins, 231 slice pins) | as in the targets table |
+
+The record check of each sign-off compared its figures with runs/signoff.csv and passed, so the file stands as committed, with the release 1.1 rows. Both synchronizers' cells now lie inside the `crossing` region in both outlines. The top's LEF abstract, pin order tables and the slices' views are unchanged, and the top's clock arrivals for the neighbors rose by 8.3 ps (r1) and 5.4 ps (r2) at SS (doc/integration.rst, Clocks).
 
 ## Release 1.1: leakage ECO
 
@@ -87,7 +103,10 @@ Closed for this release: function and throughput at both levels, same-pixel stal
 
 ## Open items and known weaknesses
 
-- The crossing repair after 1.1 (runs/crossing_repair.rst) has been placed once, for r1, and not routed, extracted or signed off. Release 1.1 is built from 7f03d6d. The snapshot check of the repair runs only in the white-box build (`make bench-checks`), because the sign-off bench may not reach inside the design.
+- The layout of the crossing repair is no release. It ran step by step in a build folder that already held the release 1.1 slices, copied from that release's build with their input records, and no `make signoff` of a clean checkout of commit 7802cc3 or later has run (about 6 to 7 h on this machine). `signoff run` refuses `--record` together with `--release`, so the new tops' figures were not written to runs/signoff.csv; their record checks passed against the release 1.1 rows.
+- The snapshot check of the crossing repair runs only in the white-box build (`make bench-checks`), because the sign-off bench may not reach inside the design. No probe checks the settings crossing in simulation; its stability rests on the argument in its waiver and in runs/crossing_repair.rst.
+- Hold repair put four or five buffers on the reset synchronizers' nets in each outline, and buffers that the flow adds join no group, so these stand just outside the `crossing` region (runs/crossing_repair.rst).
+- The power goals of `signoff/ras_top_leakage.r1.toml` and `.r2.toml` bound the ECO'd top's workload power by release 1.0's figures (468.666 and 468.986 mW), not by the repaired tops' own figures before the ECO, which were not measured by a sign-off run.
 - The release run of 1.1 did not pass as one invocation. Two sub-makes of one outline can reach the same input record at once, and why both took the write branch in that run is not known. Commit dc0a583 makes such writes safe, and has not yet run in a whole `make signoff`.
 - The leakage ECO takes setup at SS down to its margin on purpose: +5.1 to +5.7 ps at every level and +5.1 and +5.2 ps flat, where 1.0 had +16 to +38 ps.
 - The ECO times only the functional mode, at SS and FF. Scan shift (10 ns) is timed by flat timing and sign-off on the ECO'd databases.
@@ -96,8 +115,8 @@ Closed for this release: function and throughput at both levels, same-pixel stal
 
 - The `px_ready` input is the worst setup path of both tops: +35.5 ps at SS in the r1 top's sign-off (e3bfb48: +4.6 ps) and +16.3 ps in the r2 top's (e3bfb48: +29.6 ps, where the skid register's path read +33.2 ps by our reading). In r2 it lost 15 ps against e3bfb48 by our reading. Its skid register left the path in commit 7f64e00, and what is left is one OR gate, the fanout to the 64 data flops and their enable multiplexers (runs/chains_one_flow.rst, port paths).
 - r2 takes r1's chain order flop for flop, on a placement of its own. Its top has 125.6 mm of scan wire between flops against 33.4 mm in r1, and 94 scan hops failed hold before repair against 49 in r1. A clock order of r2's own would need the `[frozen]` logic comparison to hold across different scan orders, which has not been tried.
-- The top's tree stage delays gated branches that run more than 8 ps ahead of the ungated flops at SS. At FF the receive FIFO entries of slice 2 still arrive up to 20 ps early (r1).
-- The flat skew of r1 rose from 69.7 ps to 84.5 ps at SS (limit 100 ps), between a flop of the even pixel divider and one of the radius divider.
+- The top's tree stage delays gated branches that run more than 8 ps ahead of the ungated flops at SS. At FF the receive FIFO entries of slice 2 still arrived up to 20 ps early in the r1 top of release 1.0; the repaired tops were not measured for this.
+- The flat skew of r1 rose from 69.7 ps to 84.5 ps at SS (limit 100 ps) in release 1.1, between a flop of the even pixel divider and one of the radius divider. The repaired r1 top reads 80.5 ps.
 - The flat timing script counts the top's port budgets from the mean clock arrival of the top's own registers, as the top's sign-off does with the slices as macros. Each register counts midway between its early and late arrival, as in the sign-off's own measure.
 - The slice's synthesis has the same memory inference of register arrays that misnamed the top's divider registers. Its rtl check passes because no names collide, and the array mapping of the top's `canonicalize.tcl` is not applied to the slice, whose netlist is frozen with its signed-off layout.
 - The five occupancy assertions are bound into the design from tb/ras_top_probes.sv, which the sign-off bench may not use: its design check rejects a bench that reaches inside the design (`bench/inside`). They run in `make bench-checks`, a white-box build of every bench run with registers started at random, which CI runs, and not in the mutant runs. A planted overflow (nine first readout credits) fails `owed_bound` there.
@@ -147,7 +166,7 @@ The `signoff` command does not trace scan chains, time the assembled unit flat, 
 - `scripts/vt_share.tcl`: the SLVT share of the cells of each level.
 - `scripts/floorplan_check.tcl`: utilization, pin sides, macro orientation, routing layers and the chains of a placed level. Every chain must open and close within 20 um of its pins, the chains of one clock must differ by one flop at most, and the clock net may change along the chains only once a gate group and three times a chain. It also reports the scan wire between flops and the longest hop.
 - `scripts/bench_checks.sh` (`make bench-checks`): every bench run with the walker probe and the five occupancy assertions of tb/ras_top_probes.sv bound into the RTL and registers started at random.
-- `scripts/leakage.tcl` (`make leakage`): the standard-cell and macro leakage of each level at SS, TT and FF, with the cells of each flavor, from OpenSTA's power engine at a duty of 0.5 on every pin. It fails when the standard-cell leakage of an ECO'd level at SS is not 40% below its 1.0 figure (runs/leakage_1_0.rst).
+- `scripts/leakage.tcl` (`make leakage`): the standard-cell and macro leakage of each level at SS, TT and FF, with the cells of each flavor, from OpenSTA's power engine at a duty of 0.5 on every pin. It fails when the standard-cell leakage of an ECO'd level at SS is not 40% below that of the level's final database before the ECO (build/LEVEL/REV/9_final.odb). For the slices that is the 1.0 database (runs/leakage_1_0.rst); for the tops after the crossing repair it is the repaired top's own final database.
 - `scripts/pins_compare.tcl`: the west, east and south pins of r1 and r2 against each other at both levels (310 top pins and 231 slice pins on the final databases of commit 02422b9).
 
 The SDC sets no limit on clock slew, so no own clock slew check applies.
@@ -167,4 +186,4 @@ The SDC sets no limit on clock slew, so no own clock slew check applies.
 | scripts/, tests/ | own checks, CI steps, and the bad inputs that the checks must reject |
 | runs/ | the run table and the records of the runs that decided something |
 
-runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`, `ras_top-r2`). Its rows come from the sign-off runs of the 02422b9 build, which ran in clean worktrees so that no uncommitted file entered them, and the record check of every release sign-off passed against them. runs/r1_flat_scan.txt and runs/r2_flat_scan.txt are written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`, runs/tool_versions.txt by `make tool-versions`, and runs/r1_unit_small.png by `make unit-picture UNIT_PICTURE=runs/r1_unit_small.png UNIT_PICTURE_SIZE="840 336"`.
+runs/signoff.csv is written by `signoff run --record`, one row set for each configuration name (`ras_slice-r1`, `ras_slice-r2`, `ras_top-r1`, `ras_top-r2`). Its rows come from the sign-off runs of the 02422b9 build, which ran in clean worktrees so that no uncommitted file entered them, and the record check of every release sign-off passed against them. runs/r1_flat_scan.txt and runs/r2_flat_scan.txt are written by `scripts/flat_scan_excerpt.sh` from the logs of `make flat-timing` and `make scan-shift`, and runs/r1_repaired_flat_scan.txt and runs/r2_repaired_flat_scan.txt by the same script from the logs of `make leakage-flat` and `make leakage-scan-shift` on the repaired tops; runs/r1_top_repaired.png and runs/r2_top_repaired.png are copies of the 9_final.png that `make top-final-picture` writes, runs/tool_versions.txt by `make tool-versions`, and runs/r1_unit_small.png by `make unit-picture UNIT_PICTURE=runs/r1_unit_small.png UNIT_PICTURE_SIZE="840 336"`.
