@@ -131,7 +131,7 @@ Each synchronizer's ten cells lie inside the ``crossing`` region in both final d
      - 464.6, 80.5 and 69.2
      - 479.4, 71.6 and 71.0
 
-Runs 46 and 47 in runs/runs.rst give the flow's final report of each repaired top before the ECO, and runs 48 and 49 the sign-off of each ECO'd top. Hold repair added 5,328 buffers to the r1 top and 4,963 to the r2 top over the tree, global route and routed ECO stages (RSZ-0032 in the stage logs), against 4,798 and 5,147 in release 1.1. runs/r1_top_repaired.png and runs/r2_top_repaired.png are the routed tops (``make top-final-picture``), and runs/r1_repaired_flat_scan.txt and runs/r2_repaired_flat_scan.txt excerpt flat timing and the scan shift of the ECO'd pairs.
+Runs 46 and 47 in runs/runs.rst give the flow's final report of each repaired top before the ECO, and runs 48 and 49 the sign-off of each ECO'd top. Hold repair added 5,328 buffers to the r1 top and 4,963 to the r2 top over the tree, global route and routed ECO stages (RSZ-0032 in the stage logs), against 4,798 and 5,147 in release 1.1. runs/r1_top_repaired.png and runs/r2_top_repaired.png are the routed tops (``make top-final-picture``), runs/r1_repaired_flat_scan.txt and runs/r2_repaired_flat_scan.txt excerpt flat timing and the scan shift of the ECO'd pairs, and runs/crossing_repair_signoff.txt holds the check lines and verdict of the four sign-off logs.
 
 .. list-table::
    :header-rows: 1
